@@ -1,0 +1,375 @@
+// Input link and flow frame state
+module line_input (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        link_rst_n,
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [39:0] in_data,
+  input  logic [3:0]  in_flow,
+  input  logic        in_eol,
+  input  logic        in_sof,
+  input  logic        in_field,
+  input  logic [8:0]  line_beats,
+  input  logic [11:0] flow_enable,
+  input  logic [11:0][1:0] flow_field,
+  input  logic [11:0][8:0] vinc_luma,
+  input  logic [11:0][8:0] vinc_chroma,
+  input  logic [11:0] shown_buffer,
+  output logic        li_valid,
+  input  logic        li_ready,
+  output logic [39:0] li_data,
+  output logic        li_first,
+  output logic        li_last,
+  output azores_mv_pkg::line_desc_t li_desc,
+  output logic [4:0]  status_event
+);
+
+  import azores_mv_pkg::*;
+
+  typedef struct packed {
+    logic [39:0] data;
+    logic [3:0]  flow;
+    logic        eol;
+    logic        sof;
+    logic        field;
+  } beat_t;
+
+  // frame states of a flow
+  typedef enum logic [1:0] {
+    FRAME_WAIT = 2'd0,  // no in_sof since reset
+    FRAME_FILL = 2'd1,
+    FRAME_DONE = 2'd2   // tile complete, or frame dropped behind a waiting tile
+  } frame_t;
+
+  beat_t in_beat;
+  beat_t skid_beat;
+  beat_t head_beat;
+  logic  skid_valid;
+  logic  head_valid;
+  logic  accept;
+  logic  take;
+  logic  head_load;
+
+  logic [11:0] shown_copy;
+
+  frame_t     frame_state   [FLOWS];
+  logic [7:0] luma_phase    [FLOWS];
+  logic [5:0] luma_row      [FLOWS];
+  logic [7:0] chroma_phase  [FLOWS];
+  logic [4:0] chroma_row    [FLOWS];
+  logic       frame_first   [FLOWS];
+  logic       frame_buffer  [FLOWS];
+
+  logic       in_burst;
+  logic       burst_used;
+  logic [8:0] beats_left;
+
+  logic       burst_start;
+  logic [3:0] flow;
+  logic [FLOWS-1:0] flow_hit;
+  logic       flow_valid;
+  logic       flow_enabled;
+  frame_t     flow_state;
+  logic       flow_shown;
+  logic       flow_buffer;
+  logic       flow_first;
+  logic [1:0] flow_field_select;
+  logic [7:0] flow_luma_phase;
+  logic [5:0] flow_luma_row;
+  logic [7:0] flow_chroma_phase;
+  logic [4:0] flow_chroma_row;
+  logic [8:0] flow_vinc_luma;
+  logic [8:0] flow_vinc_chroma;
+  logic       tile_waiting;
+  logic       new_frame;
+  logic       skip_frame;
+  logic       filling;
+  logic       field_match;
+  logic       line_used;
+
+  logic [7:0] start_luma_phase;
+  logic [5:0] start_luma_row;
+  logic [7:0] start_chroma_phase;
+  logic [4:0] start_chroma_row;
+  logic       start_first;
+  logic       start_buffer;
+
+  logic       luma_use;
+  logic [8:0] luma_share;
+  logic [8:0] luma_end;
+  logic       luma_close;
+  logic [5:0] luma_row_next;
+  logic       chroma_use;
+  logic [8:0] chroma_share;
+  logic [8:0] chroma_end;
+  logic       chroma_close;
+  logic [4:0] chroma_row_next;
+  logic       luma_complete;
+  logic       chroma_complete;
+  logic       tile_done;
+
+  line_desc_t desc;
+
+  logic [8:0] beat_limit;
+  logic [8:0] left_now;
+  logic       beat_used;
+  logic       beat_last;
+
+  // skid buffer
+  assign in_beat = '{data: in_data, flow: in_flow, eol: in_eol, sof: in_sof, field: in_field};
+
+  assign accept = in_valid & in_ready;
+
+  assign take = head_valid & (~li_valid | li_ready);
+
+  assign head_load = ~head_valid | take;
+
+  // in_ready is low exactly while the skid register holds a beat
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      in_ready <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_beat <= '0;
+      head_valid <= 1'b0;
+      head_beat <= '0;
+    end else begin
+      if (head_load) begin
+        head_valid <= skid_valid | accept;
+        skid_valid <= 1'b0;
+        in_ready <= 1'b1;
+      end else if (accept) begin
+        skid_valid <= 1'b1;
+        in_ready <= 1'b0;
+      end
+
+      if (head_load && skid_valid) begin
+        head_beat <= skid_beat;
+      end else if (head_load && accept) begin
+        head_beat <= in_beat;
+      end
+
+      if (!head_load && accept) begin
+        skid_beat <= in_beat;
+      end
+    end
+  end
+
+  // shown buffers from the compositor
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shown_copy <= '0;
+    end else begin
+      shown_copy <= shown_buffer;
+    end
+  end
+
+  // look up the flow of a first beat
+  assign burst_start = take & ~in_burst;
+
+  assign flow = head_beat.flow;
+
+  always_comb begin
+    flow_enabled = 1'b0;
+    flow_state = FRAME_WAIT;
+    flow_shown = 1'b0;
+    flow_buffer = 1'b0;
+    flow_first = 1'b0;
+    flow_field_select = '0;
+    flow_luma_phase = '0;
+    flow_luma_row = '0;
+    flow_chroma_phase = '0;
+    flow_chroma_row = '0;
+    flow_vinc_luma = '0;
+    flow_vinc_chroma = '0;
+    for (int f = 0; f < FLOWS; f++) begin
+      flow_hit[f] = (flow == 4'(f));
+      flow_enabled = flow_enabled | (flow_hit[f] & flow_enable[f]);
+      flow_state = frame_t'(flow_state | ({2{flow_hit[f]}} & frame_state[f]));
+      flow_shown = flow_shown | (flow_hit[f] & shown_copy[f]);
+      flow_buffer = flow_buffer | (flow_hit[f] & frame_buffer[f]);
+      flow_first = flow_first | (flow_hit[f] & frame_first[f]);
+      flow_field_select = flow_field_select | ({2{flow_hit[f]}} & flow_field[f]);
+      flow_luma_phase = flow_luma_phase | ({8{flow_hit[f]}} & luma_phase[f]);
+      flow_luma_row = flow_luma_row | ({6{flow_hit[f]}} & luma_row[f]);
+      flow_chroma_phase = flow_chroma_phase | ({8{flow_hit[f]}} & chroma_phase[f]);
+      flow_chroma_row = flow_chroma_row | ({5{flow_hit[f]}} & chroma_row[f]);
+      flow_vinc_luma = flow_vinc_luma | ({9{flow_hit[f]}} & vinc_luma[f]);
+      flow_vinc_chroma = flow_vinc_chroma | ({9{flow_hit[f]}} & vinc_chroma[f]);
+    end
+  end
+
+  assign flow_valid = |flow_hit;
+
+  assign tile_waiting = (flow_state == FRAME_DONE) & (flow_shown != flow_buffer);
+
+  assign new_frame = flow_enabled & head_beat.sof & ~tile_waiting;
+
+  assign skip_frame = flow_enabled & head_beat.sof & tile_waiting;
+
+  assign filling = new_frame | (flow_enabled & ~head_beat.sof & (flow_state == FRAME_FILL));
+
+  assign field_match = flow_field_select[1] | (flow_field_select[0] == head_beat.field);
+
+  assign line_used = filling & field_match;
+
+  // frame state the line starts from
+  assign start_luma_phase = new_frame ? 8'd0 : flow_luma_phase;
+
+  assign start_luma_row = new_frame ? 6'd0 : flow_luma_row;
+
+  assign start_chroma_phase = new_frame ? 8'd0 : flow_chroma_phase;
+
+  assign start_chroma_row = new_frame ? 5'd0 : flow_chroma_row;
+
+  assign start_first = new_frame | flow_first;
+
+  assign start_buffer = new_frame ? ~flow_shown : flow_buffer;
+
+  // advance the luma rows
+  assign luma_use = line_used & (start_luma_row != 6'(LUMA_ROWS));
+
+  assign luma_share = (flow_vinc_luma > 9'd256) ? 9'd256 : flow_vinc_luma;
+
+  assign luma_end = {1'b0, start_luma_phase} + luma_share;
+
+  assign luma_close = luma_use & luma_end[8];
+
+  assign luma_row_next = start_luma_row + 6'(luma_close);
+
+  // advance the chroma rows
+  assign chroma_use = line_used & (start_chroma_row != 5'(CHROMA_ROWS));
+
+  assign chroma_share = (flow_vinc_chroma > 9'd256) ? 9'd256 : flow_vinc_chroma;
+
+  assign chroma_end = {1'b0, start_chroma_phase} + chroma_share;
+
+  assign chroma_close = chroma_use & chroma_end[8];
+
+  assign chroma_row_next = start_chroma_row + 5'(chroma_close);
+
+  assign luma_complete = (start_luma_row == 6'(LUMA_ROWS)) | ((start_luma_row == 6'(LUMA_ROWS - 1)) & luma_close);
+
+  assign chroma_complete = (start_chroma_row == 5'(CHROMA_ROWS)) | ((start_chroma_row == 5'(CHROMA_ROWS - 1)) & chroma_close);
+
+  assign tile_done = luma_complete & chroma_complete;
+
+  // build the descriptor
+  always_comb begin
+    desc = '0;
+    desc.flow = flow;
+    desc.buffer = start_buffer;
+    desc.first = start_first;
+    desc.luma_use = luma_use;
+    desc.luma_close = luma_close;
+    desc.luma_slot = start_luma_row[0];
+    desc.luma_row = start_luma_row;
+    desc.chroma_use = chroma_use;
+    desc.chroma_close = chroma_close;
+    desc.chroma_slot = start_chroma_row[0];
+    desc.chroma_row = start_chroma_row;
+    desc.done = tile_done;
+
+    if (luma_close) begin
+      desc.luma_w0 = 9'd256 - {1'b0, start_luma_phase};
+      desc.luma_w1 = {1'b0, luma_end[7:0]};
+    end else if (luma_use) begin
+      desc.luma_w0 = luma_share;
+    end
+
+    if (chroma_close) begin
+      desc.chroma_w0 = 9'd256 - {1'b0, start_chroma_phase};
+      desc.chroma_w1 = {1'b0, chroma_end[7:0]};
+    end else if (chroma_use) begin
+      desc.chroma_w0 = chroma_share;
+    end
+  end
+
+  // update the frame state table
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        frame_state[f] <= FRAME_WAIT;
+        luma_phase[f] <= '0;
+        luma_row[f] <= '0;
+        chroma_phase[f] <= '0;
+        chroma_row[f] <= '0;
+        frame_first[f] <= 1'b0;
+        frame_buffer[f] <= 1'b0;
+      end
+    end else if (burst_start && (new_frame || line_used)) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        if (flow_hit[f]) begin
+          frame_state[f] <= (line_used && tile_done) ? FRAME_DONE : FRAME_FILL;
+          frame_first[f] <= ~line_used;
+          frame_buffer[f] <= start_buffer;
+          luma_phase[f] <= luma_use ? luma_end[7:0] : start_luma_phase;
+          luma_row[f] <= luma_row_next;
+          chroma_phase[f] <= chroma_use ? chroma_end[7:0] : start_chroma_phase;
+          chroma_row[f] <= chroma_row_next;
+        end
+      end
+    end
+  end
+
+  // count the beats of a used line
+  assign beat_limit = (line_beats == 9'd0) ? 9'd1 : line_beats;
+
+  assign left_now = in_burst ? beats_left : beat_limit;
+
+  assign beat_used = in_burst ? (burst_used & (left_now != 9'd0)) : line_used;
+
+  assign beat_last = head_beat.eol | (left_now == 9'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_burst <= 1'b0;
+      burst_used <= 1'b0;
+      beats_left <= '0;
+    end else if (take) begin
+      in_burst <= ~head_beat.eol;
+      burst_used <= beat_used;
+      if (beat_used) begin
+        beats_left <= left_now - 9'd1;
+      end
+    end
+  end
+
+  // beats to the filter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      li_valid <= 1'b0;
+      li_data <= '0;
+      li_first <= 1'b0;
+      li_last <= 1'b0;
+      li_desc <= '0;
+    end else begin
+      if (take && beat_used) begin
+        li_valid <= 1'b1;
+        li_data <= head_beat.data;
+        li_first <= ~in_burst;
+        li_last <= beat_last;
+      end else if (li_ready) begin
+        li_valid <= 1'b0;
+      end
+
+      if (burst_start && line_used) begin
+        li_desc <= desc;
+      end
+    end
+  end
+
+  // status events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_event <= '0;
+    end else begin
+      status_event[STATUS_BAD_FLOW] <= burst_start & ~flow_valid;
+      status_event[STATUS_LONG_LINE] <= take & in_burst & burst_used & ~beat_used;
+      status_event[STATUS_SHORT_LINE] <= take & beat_used & head_beat.eol & (left_now != 9'd1);
+      status_event[STATUS_FRAME_CUT] <= burst_start & new_frame & (flow_state == FRAME_FILL);
+      status_event[STATUS_FRAME_DROP] <= burst_start & skip_frame;
+    end
+  end
+
+endmodule
