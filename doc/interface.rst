@@ -156,12 +156,15 @@ interfaces. For beat number *b* of a line (counted from 0):
    * - ``in_data[39:30]``
      - Y[2b+1]
 
-The block accepts one beat per cycle, two pixels a cycle, as long as
-``HSTEP`` is at least 2.0. Lines follow one another with no idle cycle.
-``in_ready`` then stays high except while a core reset holds it low and during
-at most 4 cycles after the reset ends. With ``HSTEP`` below 2.0 the filter
-needs more than one cycle for some beats and ``in_ready`` falls for those
-cycles. The results are the same.
+The block accepts one beat per cycle, two pixels a cycle, and lines can
+follow one another with no idle cycle, as long as three conditions hold:
+``HSTEP`` is at least 2.0, lines are at least 96 beats long, and the last
+output pixel lies inside the line (P(95) + 256 <= 256 W, see Horizontal
+filter). ``in_ready`` then stays high except while a core reset holds it low
+and during at most 4 cycles after the reset ends. Outside these conditions the
+filter needs more than one cycle for some beats, because it makes at most one
+output a cycle, and ``in_ready`` falls for those cycles. The results are the
+same.
 
 Output link
 -----------

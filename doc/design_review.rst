@@ -1,0 +1,97 @@
+Azores-MV design review
+=======================
+
+Before design work started, the plan was reviewed against the requirements by
+reviewers who had no part in it and who saw only the requirements and the
+plan. Each finding below was shown with a failing case, and the plan was
+changed as its fix says. The last column names the testbench run or the flow
+run that covers it. A run that has not been made yet is marked as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A line of flow 4 is followed at once by a line of flow 3. Flow 4's
+       luma and flow 3's chroma both live in accumulator SRAM 1. With a luma
+       chain deeper than the chroma chain, both reach SRAM 1's read port in
+       one cycle and one update is lost.
+     - serious
+     - Luma and chroma leave the filter with equal latency, so both accesses
+       of a cycle belong to one line. An assertion flags two reads of one
+       accumulator SRAM in a cycle.
+     - bench run ``+test=sram_pairs``
+   * - DR-2
+     - Flow 5 shows buffer 1 while rows 0 to 29 of its next frame are in
+       buffer 0. A core reset returns the buffer select to its default while
+       the SRAMs keep their contents, so a torn tile is shown, and SRAM
+       garbage after power-up.
+     - serious
+     - A tile-valid bit for each flow, cleared by the core reset and set at
+       the first hand-over. Until then the tile is drawn in the background
+       colour without reading the bank.
+     - bench run ``+test=core_reset``
+   * - DR-3
+     - A read is in progress in the core when ``rst_reg_n`` pulses. The
+       ``clk_reg`` side samples the stale acknowledge and completes the next
+       request with the old data, one transfer behind from then on.
+     - serious
+     - The ``clk_reg`` side registers the request when it takes it, and after
+       its reset takes no request until it sees the core side idle with its
+       acknowledge low. An abandoned write may still land.
+     - bench run ``+test=reg_reset``
+   * - DR-4
+     - The core raises its acknowledge for a write and ``rst_core_n`` is
+       asserted a few nanoseconds later. ``reg_ack`` rises while the core is in
+       reset, and the write is lost to the register's default.
+     - serious
+     - ``rst_core_n`` is brought into ``clk_reg`` and holds the acknowledge
+       synchronizer cleared, so the request stays pending and is served after
+       the reset.
+     - bench run ``+test=core_reset``
+   * - DR-5
+     - ``rst_core_n`` falls in the last 4.4 ns of a cycle, so ``in_ready``
+       falls inside the receive engine's setup window and the two sides can
+       disagree on whether the beat was taken.
+     - minor
+     - The link handshake flops and the skid buffers behind them take a copy
+       of the reset that is asserted on a ``clk_core`` edge.
+     - bench run ``+test=core_reset`` (reset at several phases of a cycle)
+   * - DR-6
+     - The tile SRAM's data hold is 1.05 ns at the slow corner. With its clock
+       only 0.5 ns early, about 1,000 SRAM input pins miss hold by about
+       0.27 ns and need 1,000 to 1,900 delay cells.
+     - minor
+     - SRAM clock branches 0.9 to 1.0 ns early at the slow corner (at least
+       0.4 ns at the fast corner), and every bit-mask input tied high.
+     - clock-tree stage report (open: no clock tree yet)
+   * - DR-7
+     - A north-row bank's 64 return bits and an 80-wire write bus must change
+       layer in a 40 um gap to reach Metal5 over the banks: 144 to 160 hops
+       against 166 tracks.
+     - minor
+     - The write bus, request bus and read returns run in the central channel
+       on Metal3 and Metal5. Metal5 over the banks carries only through
+       traffic.
+     - global route congestion map (open: not routed yet)
+   * - DR-8
+     - The block's static drop is judged from ideal feed points and may use
+       the whole 3%, while the chip's TopMetal2 drop adds to it.
+     - minor
+     - The block gets 1.5% of each rail and the chip the rest, as the
+       integration notes state, with feed points where the chip's TopMetal2
+       straps cross the block.
+     - sign-off IR-drop figure (open: needs the routed layout)
+   * - DR-9
+     - Two bank rows and a 550 um channel need 1.803 mm against a 1.8 mm
+       core, and six columns with 40 um gaps need 4.907 mm against a 4.9 mm
+       zone.
+     - minor
+     - The outline is derived from the macro sizes with their halos and the
+       measured cell area.
+     - floorplan check in CI (``scripts/check_floorplan.py``)

@@ -1,0 +1,199 @@
+Azores-MV integration notes
+===========================
+
+Azores-MV is a flat hard block, long and narrow, that sits between the receive
+engine to the north and the thumbnail encoder and control processor to the
+south. Its outline, macro rows and power grid are given in the Azores-MV design
+plan, section Floorplan. This page gives what you need to place, connect, time
+and feed the block in the chip. The same pins, budgets and supply apply to both
+revisions (86.5 MHz and 90 MHz).
+
+Pins
+----
+
+Every signal pin is on the north or the south edge, on Metal2 or Metal4. The
+west and east edges have no pins. Along each edge the groups below are placed
+from west to east. Within a group the ports follow the order of the list, and
+each bus runs from bit 0 upwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 18 44
+
+   * - edge
+     - place (from the west end)
+     - group
+     - ports
+   * - north
+     - 0.3 mm to 2.0 mm
+     - input link
+     - ``in_data[39:0]``, ``in_eol``, ``in_field``, ``in_flow[3:0]``,
+       ``in_ready``, ``in_sof``, ``in_valid``
+   * - north
+     - gap between bank columns 2 and 3
+     - core clock and reset
+     - ``clk_core``, ``rst_core_n``
+   * - north
+     - east zone
+     - test
+     - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+   * - south
+     - east zone, west of the register port
+     - output link
+     - ``out_data[31:0]``, ``out_eol``, ``out_ready``, ``out_sof``,
+       ``out_valid``
+   * - south
+     - east zone, east of the output link
+     - register port and its clock and reset
+     - ``reg_ack``, ``reg_addr[9:0]``, ``reg_rdata[31:0]``, ``reg_req``,
+       ``reg_wdata[31:0]``, ``reg_we``, ``clk_reg``, ``rst_reg_n``
+
+The exact pin positions are in the block's LEF and DEF, which are written for
+both revisions from the same pin placement.
+
+Port timing
+-----------
+
+Budgets are the time that the chip may use outside the block, as input delay
+on the block's inputs and output delay on its outputs. They count from the mean
+arrival of the clock at the block's own registers, not from the clock pin.
+Balance the chip's clock tree so that the neighbours' port registers are
+clocked at that mean arrival. Every hold budget is 0 ns.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 18 10 24 24 24
+
+   * - interface
+     - clock
+     - budget each way
+     - at 86.5 MHz
+     - at 90 MHz
+   * - input link
+     - ``clk_core``
+     - 40% of the period
+     - 4.624 ns
+     - 4.444 ns
+   * - output link
+     - ``clk_core``
+     - 45% of the period
+     - 5.202 ns
+     - 5.000 ns
+   * - register port
+     - ``clk_reg``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+   * - scan chains 0 to 7
+     - ``clk_core``
+     - 40% of the period
+     - 4.624 ns
+     - 4.444 ns
+   * - scan chain 8
+     - ``clk_reg``
+     - 40% of the period
+     - 8 ns
+     - 8 ns
+
+In shift mode both clocks run at 40 ns. The scan ports then have 16 ns each
+way, and the functional ports keep their share of the period: 16 ns on the
+input link, 18 ns on the output link and 20 ns on the register port.
+``scan_in[k]`` and ``scan_out[k]`` for k from 0 to 7 are timed on
+``clk_core``, and ``scan_in[8]`` and ``scan_out[8]`` on ``clk_reg``.
+
+The block was timed with every input driven by an ``sg13g2_buf_4`` and with
+the output loads below. Drive each input, clocks included, with at least that
+strength, and keep the load on each output within its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - outputs
+     - load
+     - reason
+   * - ``in_ready``
+     - 10 fF
+     - the receive engine abuts the block
+   * - ``out_*``
+     - 25 fF
+     - the encoder's input register sits across a channel
+   * - ``reg_ack``, ``reg_rdata``
+     - 15 fF
+     - the control processor's port
+   * - ``scan_out``
+     - 10 fF
+     - the chip's scan routing
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - base
+     - raised
+     - shift
+     - setup uncertainty
+   * - ``clk_core``
+     - 86.5 MHz (11.561 ns)
+     - 90 MHz (11.111 ns)
+     - 25 MHz
+     - 0.3468 ns (1.2 ns in shift)
+   * - ``clk_reg``
+     - 50 MHz (20 ns)
+     - 50 MHz
+     - 25 MHz
+     - 0.6 ns (1.2 ns in shift)
+
+Hold uncertainty is 50 ps on both clocks. Jitter and skew that the chip adds at
+the clock pins must stay within these figures. ``clk_reg`` may have any
+phase to ``clk_core``, because the register port crosses into the core through
+two-flop synchronizers. Every path between the
+two clocks is held under 10 ns inside the block.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low. You can assert them at any
+time, and release them at any time, because each is released inside the block
+through a synchronizer in every clock domain that it reaches. Both clocks must
+run while a reset is asserted. Keep each reset asserted for at least 40 ns
+(two ``clk_reg`` cycles), because ``rst_core_n`` is also synchronized into
+``clk_reg``. The block bounds the raw reset from its pin to every synchronizer
+to 10 ns.
+
+What a reset of one domain alone does at the ports is given in the Azores-MV
+interface specification, section Resets.
+
+Test
+----
+
+Functional mode needs ``scan_en`` = 0 and ``scan_mode`` = 0. For scan shift,
+set both to 1, which bypasses the reset synchronizers and opens every clock
+gate. Both are static within a mode and are not timed as data, so change them
+only while the clocks are stopped or at least one shift period before the next
+clock edge. While ``scan_mode`` is 1 the block ignores both reset pins.
+
+Supply and IR drop
+------------------
+
+The block has one supply, VDD at 1.2 V, with ground VSS. The SRAM array
+supplies are joined to VDD inside the block. The supply pins are the block's
+TopMetal1 straps, which run north to south over the full height of the block,
+one VDD and one VSS strap every 75.6 um, 37.8 um apart. TopMetal2 is
+left free for the chip.
+
+Feed the block from the chip's TopMetal2 straps, which run east to west over
+the block, with one VDD strap and one VSS strap every 200 um. Connect each of
+them to every TopMetal1 strap of its net that it crosses. Sign-off places the
+feed points at those crossings, with the VDD straps at y = 100 um + k 200 um and
+the VSS straps at y = 200 um + k 200 um above the block's south edge (k from 0
+to 8). If your straps lie elsewhere, their pitch must still be 200 um or less
+on each net.
+
+The specification's limit of 3% static drop on each rail is shared between the
+levels, because their drops add. The block takes 1.5% (18 mV) from the feed
+points to any cell or macro pin, and the chip's grid takes the other 1.5% from
+its pads to the feed points.

@@ -1,0 +1,107 @@
+# Azores-MV sign-off settings of both revisions
+
+# drivers and loads by interface
+[[timing.port]]
+name = ["in_*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["out_*"]
+driver = "sg13g2_buf_4"
+load_ff = 25
+
+[[timing.port]]
+name = ["reg_*"]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = ["scan_*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["clk_*", "rst_*"]
+driver = "sg13g2_buf_4"
+
+# scan ports, 40% of their chain's clock each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# shift budgets at 40 ns
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# raw resets, released through two flops in every domain that they reach
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asserted asynchronously; rst_core_n is released by u_core_reset in clk_core and by u_reg_port.u_core_reset in clk_reg, rst_reg_n by u_reg_port.u_port_reset"
+
+# register-port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level"]
+reason = "request level of the four-phase handshake, into clk_core through u_reg_port.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_ack"]
+reason = "acknowledge level back into clk_reg through u_reg_port.u_ack_sync, which the clk_reg copy of the core reset holds clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_we", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+reason = "request register, loaded before request_level rises and stable while it is high; clk_core takes it when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata"]
+reason = "read data, stable while the core acknowledge is high; the holding register reg_rdata takes it when the synchronized acknowledge is seen"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# block share of the IR-drop limit, the chip grid takes the rest
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5

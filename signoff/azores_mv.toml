@@ -1,0 +1,18 @@
+# Azores-MV sign-off, base revision at 86.5 MHz
+
+include = ["signoff/azores_mv.limits.toml", "signoff/azores_mv.common.toml", "signoff/azores_mv.feeds.toml"]
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/azores_mv.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { PERIOD = "11.561" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

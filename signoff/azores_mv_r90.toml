@@ -1,0 +1,34 @@
+# Azores-MV sign-off, raised revision at 90 MHz
+
+include = ["signoff/azores_mv.limits.toml", "signoff/azores_mv.common.toml", "signoff/azores_mv.feeds.toml"]
+design = "design.json"
+
+# The netlist stays the frozen one, the layout is the timing ECO's.
+[files]
+synth = "build/flow/synth/azores_mv.v"
+def = "build/eco/r90/6_final.def"
+gds = "build/eco/r90/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { PERIOD = "11.111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Only sizes, buffers and clones may change, never pins or the clock tree.
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "period_ns"
+max = 11.111
+
+# instances added, removed or resized over all ECO rounds
+[[goal]]
+figure = "eco_changed_pct"
+value = "100 * (cells_added + cells_removed + cells_resized) / placed_cells"
+max = 4.0
