@@ -17,14 +17,9 @@ module bank_slice #(parameter logic [3:0] BANK = 4'd0) (
   logic [10:0] write_addr;
   logic [63:0] write_data;
 
-  logic        queue_valid;
-  logic [10:0] queue_addr;
-  logic [63:0] queue_data;
-
+  logic        write_arrives;
   logic        read_hit;
-  logic        take_queue;
-  logic        take_direct;
-  logic        queue_push;
+  logic        take_write;
 
   logic        sram_enable;
   logic        sram_write;
@@ -35,40 +30,27 @@ module bank_slice #(parameter logic [3:0] BANK = 4'd0) (
   logic        read_sampled;
   logic        capture_clk;
 
-  // Register the write bus on arrival
+  // Arbitrate: a read wins over the held write
+  assign write_arrives = wb_valid && (wb_bank == BANK);
+  assign read_hit = rq_valid && (rq_bank == BANK);
+  assign take_write = write_valid && !read_hit;
+
+  // Register the write bus on arrival and hold a write that loses to a read.
+  // The arrival register is the whole write buffer: reads of a bank never
+  // come in consecutive cycles and neither do its writes, so a held write
+  // leaves in the next cycle, before another write can arrive.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_addr <= '0;
       write_data <= '0;
     end else begin
-      write_valid <= wb_valid && (wb_bank == BANK);
-      write_addr <= wb_addr;
-      write_data <= wb_data;
-    end
-  end
+      write_valid <= write_arrives || (write_valid && read_hit);
 
-  // Arbitrate: a read wins, then the queued write, then the arriving one
-  assign read_hit = rq_valid && (rq_bank == BANK);
-  assign take_queue = !read_hit && queue_valid;
-  assign take_direct = !read_hit && !queue_valid && write_valid;
-  assign queue_push = write_valid && !take_direct;
-
-  // Hold a write that loses to a read. One entry is enough: reads of a bank
-  // never come in consecutive cycles and neither do its writes, so the held
-  // write always leaves before the next one can meet a read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_valid <= 1'b0;
-      queue_addr <= '0;
-      queue_data <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_addr <= write_addr;
-        queue_data <= write_data;
+      if (write_arrives) begin
+        write_addr <= wb_addr;
+        write_data <= wb_data;
       end
-
-      queue_valid <= queue_push || (queue_valid && !take_queue);
     end
   end
 
@@ -80,15 +62,12 @@ module bank_slice #(parameter logic [3:0] BANK = 4'd0) (
       sram_addr <= '0;
       sram_data <= '0;
     end else begin
-      sram_enable <= read_hit || take_queue || take_direct;
+      sram_enable <= read_hit || take_write;
       sram_write <= !read_hit;
 
       if (read_hit) begin
         sram_addr <= rq_addr;
-      end else if (take_queue) begin
-        sram_addr <= queue_addr;
-        sram_data <= queue_data;
-      end else if (take_direct) begin
+      end else if (take_write) begin
         sram_addr <= write_addr;
         sram_data <= write_data;
       end
@@ -130,8 +109,8 @@ module bank_slice #(parameter logic [3:0] BANK = 4'd0) (
   end
 
   // Check the held write and the read spacing
-  assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && queue_valid && !take_queue))
-    else $error("bank %0d: write buffer overflow", BANK);
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_arrives && write_valid && read_hit))
+    else $error("bank %0d: write arrived while one was held", BANK);
 
   assert property (@(posedge clk) disable iff (!rst_n) !(read_hit && sram_enable && !sram_write))
     else $error("bank %0d: reads in consecutive cycles", BANK);
