@@ -44,7 +44,7 @@ run that covers it. A run that has not been made yet is marked as open.
      - The ``clk_reg`` side registers the request when it takes it, and after
        its reset takes no request until it sees the core side idle with its
        acknowledge low. An abandoned write may still land.
-     - bench run ``+test=reg_reset``
+     - bench run ``+test=register_reset``
    * - DR-4
      - The core raises its acknowledge for a write and ``rst_core_n`` is
        asserted a few nanoseconds later. ``reg_ack`` rises while the core is in

@@ -36,6 +36,8 @@ module azores_mv_tb;
   localparam int OP_OUT_READY = 12;
   localparam int OP_WATCHDOG = 13;
   localparam int OP_MEASURE = 14;
+  localparam int OP_SCAN_MODE = 15;
+  localparam int OP_TEST_RESET = 16;
 
   // Burst list entries: kind [95:92], flow [91:88], sof, field, eol, ragged [87:84], pattern [83:80],
   // idle cycles before [79:64], beats [47:32], seed [31:0]
@@ -83,7 +85,10 @@ module azores_mv_tb;
   logic [9:0]  reg_addr = '0;
   logic [31:0] reg_wdata = '0;
   logic [31:0] reg_rdata;
+  logic        scan_mode = 1'b0;
   logic [8:0]  scan_out;
+  logic        core_in_reset;
+  logic        reg_in_reset;
 
   azores_mv dut (
     .clk_core  (clk_core),
@@ -109,10 +114,14 @@ module azores_mv_tb;
     .reg_wdata (reg_wdata),
     .reg_rdata (reg_rdata),
     .scan_en   (1'b0),
-    .scan_mode (1'b0),
+    .scan_mode (scan_mode),
     .scan_in   (9'd0),
     .scan_out  (scan_out)
   );
+
+  // Resets that reach the block, none in test mode
+  assign core_in_reset = !rst_core_n && !scan_mode;
+  assign reg_in_reset = !rst_reg_n && !scan_mode;
 
   // Case data
   logic [127:0] ops [MAX_OPS];
@@ -149,6 +158,7 @@ module azores_mv_tb;
   int      reg_accesses = 0;
   int      core_resets = 0;
   int      reg_resets = 0;
+  int      test_resets = 0;
   int      tiles_shown = 0;
 
   // Report an error, and stop once there are too many
@@ -713,7 +723,7 @@ module azores_mv_tb;
         fail($sformatf("in_ready %b, out_valid %b during core reset, %0d edges after it was asserted",
                        in_ready, out_valid, reset_edges));
       first_reset_edge = reset_pulse;
-      if (!rst_core_n || reset_pulse) begin
+      if (core_in_reset || reset_pulse) begin
         reset_pulse = 1'b0;
         reset_edges++;
         release_edges = 0;
@@ -724,7 +734,7 @@ module azores_mv_tb;
       end
 
       // Input link open again within 4 cycles of the release
-      if (rst_core_n && release_edges >= 0) begin
+      if (!core_in_reset && release_edges >= 0) begin
         release_edges++;
         if (in_ready === 1'b1)
           ready_seen = 1'b1;
@@ -742,11 +752,11 @@ module azores_mv_tb;
         ready_stalls++;
       if (out_valid === 1'b1 && out_ready === 1'b1)
         out_transfers++;
-      if (measure && rst_core_n && release_edges < 0 && in_valid && !in_ready)
+      if (measure && !core_in_reset && release_edges < 0 && in_valid && !in_ready)
         fail("in_ready low at full rate with HSTEP of 2.0 or more");
 
       // Output word held while stalled
-      if (out_stalled && rst_core_n) begin
+      if (out_stalled && !core_in_reset) begin
         if (out_valid !== 1'b1 || {out_sof, out_eol, out_data} !== out_held)
           fail($sformatf("output word changed while out_ready was low: %b %08h became valid %b, %b %08h",
                          out_held[33:32], out_held[31:0], out_valid, {out_sof, out_eol}, out_data));
@@ -755,11 +765,11 @@ module azores_mv_tb;
       out_held = {out_sof, out_eol, out_data};
 
       // Output words
-      if (rst_core_n && !first_reset_edge && out_valid === 1'b1 && out_ready === 1'b1) begin
+      if (!core_in_reset && !first_reset_edge && out_valid === 1'b1 && out_ready === 1'b1) begin
         if ($isunknown({out_sof, out_eol, out_data}))
           fail($sformatf("unknown output word %b %08h", {out_sof, out_eol}, out_data));
         check_word(out_data, out_sof, out_eol);
-      end else if (rst_core_n && !first_reset_edge && frame_active && out_valid !== 1'b1) begin
+      end else if (!core_in_reset && !first_reset_edge && frame_active && out_valid !== 1'b1) begin
         output_gaps++;
         if (output_gaps <= 3)
           fail($sformatf("out_valid low in mid-stream, word %0d of frame %0d", word_index, frames_done));
@@ -774,18 +784,18 @@ module azores_mv_tb;
   end
 
   always @(out_data or out_sof or out_eol) begin
-    if (monitors_on && rst_core_n && !reset_pulse && $realtime != core_edge_time)
+    if (monitors_on && !core_in_reset && !reset_pulse && $realtime != core_edge_time)
       fail("out_data, out_sof or out_eol changed between clk_core edges");
   end
 
   always @(reg_ack or reg_rdata) begin
-    if (monitors_on && rst_reg_n && rst_core_n && $realtime != reg_edge_time)
+    if (monitors_on && !reg_in_reset && !core_in_reset && $realtime != reg_edge_time)
       fail("reg_ack or reg_rdata changed between clk_reg edges");
   end
 
   always @(posedge reg_ack) begin
-    if (monitors_on && rst_reg_n) begin
-      if (!rst_core_n)
+    if (monitors_on && !reg_in_reset) begin
+      if (core_in_reset)
         fail("reg_ack rose while rst_core_n was low");
       if (!reg_req)
         fail("reg_ack rose without a request");
@@ -796,9 +806,9 @@ module azores_mv_tb;
 
   always @(posedge clk_reg) begin
     if (monitors_on) begin
-      if (!rst_reg_n && reg_ack !== 1'b0)
+      if (reg_in_reset && reg_ack !== 1'b0)
         fail("reg_ack high during a register-domain reset");
-      if (rst_reg_n && $isunknown(reg_ack))
+      if (!reg_in_reset && $isunknown(reg_ack))
         fail("reg_ack unknown after reset");
     end
   end
@@ -872,7 +882,7 @@ module azores_mv_tb;
 
   // Keep frame settings away from a mosaic frame start
   task automatic wait_mid_frame();
-    while (!(frame_active && rst_core_n && word_index >= 4 * LINE_WORDS && word_index < 150 * LINE_WORDS))
+    while (!(frame_active && !core_in_reset && word_index >= 4 * LINE_WORDS && word_index < 150 * LINE_WORDS))
       @(posedge clk_core);
   endtask
 
@@ -1015,6 +1025,44 @@ module azores_mv_tb;
     $display("[%0t ps] register reset released", $time);
   endtask
 
+  // Pulse the reset ports in test mode. The access in flight must finish while they are low.
+  task automatic reset_in_test_mode(logic [127:0] op, logic [127:0] next);
+    int phase;
+    bit inflight;
+    int hold;
+    int delay;
+    phase = int'(op[99:96]);
+    inflight = op[104];
+    hold = int'(op[47:32]);
+    delay = int'(op[31:0]);
+    if (scan_mode !== 1'b1)
+      fail("bench: reset pulse in test mode while scan_mode is low");
+
+    if (inflight) begin
+      fork
+        run_access(next);
+      join_none
+      wait (reg_req === 1'b1);
+      repeat (delay) @(posedge clk_reg);
+    end
+
+    @(posedge clk_core);
+    #(core_period * phase / 16.0);
+    if (op[105])
+      rst_core_n = 1'b0;
+    if (op[106])
+      rst_reg_n = 1'b0;
+    test_resets++;
+    $display("[%0t ps] test mode: rst_core_n %b, rst_reg_n %b, reg_req %b", $time, rst_core_n, rst_reg_n, reg_req);
+    repeat (hold) @(posedge clk_core);
+    if (inflight)
+      wait (access_done);
+    #(core_period * 0.3);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    $display("[%0t ps] test mode: reset ports released", $time);
+  endtask
+
   // Script
 
   function automatic string op_text(logic [95:0] chars);
@@ -1104,6 +1152,16 @@ module azores_mv_tb;
           watchdog_cycles = longint'(op[95:64]);
         OP_MEASURE:
           measure = op[96];
+        OP_SCAN_MODE: begin
+          @(negedge clk_core);
+          scan_mode = op[96];
+          $display("[%0t ps] scan_mode %b", $time, scan_mode);
+        end
+        OP_TEST_RESET: begin
+          reset_in_test_mode(op, ops[pc]);
+          if (op[104])
+            pc++;
+        end
         default: begin
           fail($sformatf("ops.hex entry %0d has the unknown code %0d", pc - 1, code));
           return;
@@ -1121,8 +1179,8 @@ module azores_mv_tb;
     finished = 1'b1;
     $display("summary of %s: %0d clk_core cycles, %0d beats in %0d bursts, %0d cycles with in_ready low, %0d words out",
              test_name, core_cycles, beats_in, bursts_sent, ready_stalls, words_out);
-    $display("summary of %s: %0d frames checked, %0d compared with the model, %0d tile hand-overs seen, %0d register accesses, %0d core and %0d register resets",
-             test_name, frames_done, mosaics_compared, tiles_shown, reg_accesses, core_resets, reg_resets);
+    $display("summary of %s: %0d frames checked, %0d compared with the model, %0d tile hand-overs seen, %0d register accesses, %0d core and %0d register resets, %0d reset pulses in test mode",
+             test_name, frames_done, mosaics_compared, tiles_shown, reg_accesses, core_resets, reg_resets, test_resets);
     for (int f = 0; f < FLOWS; f++)
       if (candidate_count[f] > 0)
         $display("summary of %s: flow %0d has %0d candidate tiles, last shown %0d", test_name, f, candidate_count[f], last_shown[f]);

@@ -52,6 +52,8 @@ OP_RESET_REG = 11
 OP_OUT_READY = 12
 OP_WATCHDOG = 13
 OP_MEASURE = 14
+OP_SCAN_MODE = 15
+OP_TEST_RESET = 16
 
 # Burst list entries
 ENTRY_BURST = 0
@@ -284,6 +286,27 @@ class Case:
                 self.op(OP_WRITE, addr, value)
             else:
                 self.op(OP_READ, addr, 0, 0, 0)
+
+    # Test mode
+
+    def scan_mode(self, level):
+        self.op(OP_SCAN_MODE, level)
+
+    def reset_in_test_mode(self, core=True, reg=True, phase=5, hold=40, inflight=None, delay=2):
+        """Pulse the reset ports with scan_mode high, where they change nothing.
+
+        The access in flight finishes while the ports are low, against the registers as they are.
+        """
+        flags = phase | int(core) << 9 | int(reg) << 10
+        if inflight is not None:
+            flags |= 1 << 8
+        self.op(OP_TEST_RESET, flags, 0, hold, delay)
+        if inflight is not None:
+            kind, addr, value = inflight
+            if kind == "write":
+                self.write(addr, value)
+            else:
+                self.read(addr)
 
     # Expected mosaic
 
@@ -540,6 +563,18 @@ def register_reset():
         case.reset_reg(6, hold=1, inflight=("read", LINE_BEATS, 0), before_ack=before)
         case.read(TILE + 2)
 
+    # Reset pulses in test mode change no register and no video state
+    case.note("reset ports in test mode")
+    case.scan_mode(1)
+    case.write(ALARM_COLOR, 0x3C5A78)
+    case.reset_in_test_mode(core=True, reg=False, phase=3, inflight=("write", VINC + 11, 0x00330044))
+    case.reset_in_test_mode(core=False, reg=True, phase=9, inflight=("read", VINC + 11, 0))
+    case.reset_in_test_mode(core=True, reg=True, phase=13, hold=60, inflight=("read", ALARM_COLOR, 0))
+    case.reset_in_test_mode(core=True, reg=True, phase=1, hold=8)
+    for addr in (LINE_BEATS, HSTEP, FLOW_CTRL + 6, FLOW_CTRL + 7, VINC + 4, TILE + 3, VINC + 11, ALARM_COLOR):
+        case.read(addr)
+    case.scan_mode(0)
+
     case.note("video after the register resets")
     case.settle()
     case.wait_shown(flows)
@@ -642,6 +677,15 @@ def malformed():
     case.write(STATUS, 0x1F)
     case.write(LINE_BEATS, 24)
 
+    # The one-beat line arrives while the outputs of the full line are still issued
+    case.note("one-beat line behind a full line")
+    case.line(0, beats=24)
+    case.line(0, beats=1)
+    case.send()
+    case.settle()
+    case.read(STATUS)
+    case.write(STATUS, 0x1F)
+
     case.note("field selection and a disabled flow")
     for r in range(54):
         case.line(3, sof=r == 0, beats=24)
@@ -676,7 +720,8 @@ def backpressure():
     case.note("random back-pressure and long stalls")
     for r in range(54):
         for f in flows:
-            case.line(f, sof=r == 0, beats=16, ragged=f == 10)
+            if r < 53 or f != 11:
+                case.line(f, sof=r == 0, beats=16, ragged=f == 10)
     case.send()
     case.out_ready(2, 8000, 128, 0x1234)
     case.wait_cycles(8000)
@@ -688,6 +733,13 @@ def backpressure():
     case.wait_cycles(2500)
     case.out_ready(2, 4000, 64, 0x5555)
     case.wait_cycles(4000)
+
+    # At a step of 4.0 the last output of the tile leaves the filter alone, with the input idle behind it
+    case.note("last line of flow 11 at a step of 4.0")
+    case.settle(0)
+    scale(case, 192, 0x400, 0x000)
+    case.line(11, beats=192)
+    case.send()
     case.note("output open, waiting for the tiles")
     case.wait_shown(flows)
     case.out_ready(2, 6000, 150, 0x777)
@@ -744,6 +796,13 @@ def register_map():
         for addr in listed + sample:
             case.read(addr)
 
+    # Every write to a bank clocks all of its settings, so read them all again after one more write to each
+    case.note("one more write to each bank")
+    case.write(0x005, 0x5A5A5A5A)
+    case.write(0x054, 0xA5A5A5A5)
+    for addr in listed:
+        case.read(addr)
+
     case.note("core reset returns the defaults")
     case.reset_core(5, phase_out=11, hold=6)
     for addr in listed:
@@ -760,27 +819,34 @@ def register_map():
 
 def handover():
     case = Case("handover", 8, 150000)
-    case.note("flows 5 and 6 at positions 0 and 1")
+    case.note("flows 5, 6, 4 and 7 at positions 0 to 3, flows 5 and 6 again at 4 and 5")
     scale(case, 8, 0x02B, 0x000)
-    vinc(case, (5, 6), 0x100, 0x100)
-    place(case, [5, 6, 5, 6])
+    vinc(case, (4, 5, 6, 7), 0x100, 0x100)
+    place(case, [5, 6, 4, 7, 5, 6])
 
-    # Pace the lines as the filter would, so that dropped frames take as long as filled ones
+    # Pace the lines as the filter would, so that dropped frames take as long as filled ones. Flow 4 sends one
+    # frame with the first one of flows 5 and 6, and flow 7 starts its first frame after the first hand-over,
+    # so that frames start while the flows show different buffers.
     case.note("frames faster than mosaic frames")
     for frame in range(7):
         for r in range(54):
             case.line(5, sof=r == 0, beats=8, gap=LINE_CYCLES - 8)
             case.line(6, sof=r == 0, beats=8, gap=LINE_CYCLES - 8, ragged=True)
+            if frame in (0, 3):
+                case.line(4 if frame == 0 else 7, sof=r == 0, beats=8, gap=LINE_CYCLES - 8)
     case.send()
     case.wait_shown((5, 6), handovers=2)
-    case.note("two hand-overs of each flow")
+    case.wait_shown((4, 7))
+    case.note("two hand-overs of flows 5 and 6, one of flows 4 and 7")
     case.read(STATUS, extra=FRAME_DROP)
     case.write(STATUS, FRAME_DROP)
     for f in (5, 6):
         case.model.show(f, case.tile_of(f, 0))
         case.model.show(f, case.tile_of(f, 3))
+    for f in (4, 7):
+        case.model.show(f, case.tile_of(f, 0))
+    for f in (4, 5, 6, 7, 8):
         case.read(FLOW_STATUS + f)
-    case.read(FLOW_STATUS + 7)
     return case
 
 
