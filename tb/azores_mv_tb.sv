@@ -904,6 +904,9 @@ module azores_mv_tb;
       reg_access(1'b0, addr, '0, rdata, done);
       expected = op[95:64];
       mask = op[63:32];
+      // SHOWN_BUFFER follows the hand-overs that the mosaic showed, whose count depends on timing
+      if (op[113] && addr >= 10'h060 && addr < 10'h060 + 10'(FLOWS))
+        expected[1] = handovers[int'(addr - 10'h060)][0];
       if (!done) begin
         $display("[%0t ps] read of 0x%03h abandoned", $time, addr);
       end else if ((rdata & mask) !== (expected & mask) && !(op[112] && (rdata & mask) === (op[31:0] & mask))) begin

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Azores-MV testbench cases."""
 
+import filecmp
 import math
+import re
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -11,6 +14,18 @@ sys.path.insert(0, str(ROOT / "model"))
 import azores_mv_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
+
+
+def rtl_luma_taps():
+    """Read the filter size from the top's parameter, so model and RTL agree."""
+    text = (ROOT / "rtl" / "azores_mv.sv").read_text()
+    match = re.search(r"parameter\s+int\s+LUMA_TAPS\s*=\s*(\d+)", text)
+    if match is None:
+        raise SystemExit("gen_cases: no LUMA_TAPS parameter in rtl/azores_mv.sv")
+    return int(match.group(1))
+
+
+LUMA_TAPS = rtl_luma_taps()
 MASK32 = 0xFFFFFFFF
 FLOWS = 12
 
@@ -94,8 +109,8 @@ def beat_data(seed, pattern, beat):
 
 # Coefficient sets
 
-def lanczos_luma(taps=6):
-    """Lanczos-3 phases for the 6 luma taps, each summing to 256."""
+def lanczos_luma(taps=LUMA_TAPS):
+    """Lanczos-3 phases for the luma taps, each summing to 256."""
     d = (taps - 1) // 2
     phases = []
     for ph in range(8):
@@ -129,7 +144,7 @@ class Case:
     def __init__(self, name, number, watchdog):
         self.name = name
         self.number = number
-        self.model = model.Model()
+        self.model = model.Model(luma_taps=LUMA_TAPS)
         self.ops = []
         self.entries = []
         self.segment = []
@@ -157,9 +172,10 @@ class Case:
         self.model.write(addr, value)
         self.op(OP_WRITE, addr, value)
 
-    def read(self, addr, mask=MASK32, extra=0, alternative=None):
+    def read(self, addr, mask=MASK32, extra=0, alternative=None, shown_parity=False):
         expected = self.model.read(addr) | extra
         flag = 0 if alternative is None else 1 << 16
+        flag |= (1 << 17) if shown_parity else 0
         self.op(OP_READ, addr | flag, expected, mask, alternative or 0)
 
     def wait_cycles(self, cycles):
@@ -846,7 +862,7 @@ def handover():
     for f in (4, 7):
         case.model.show(f, case.tile_of(f, 0))
     for f in (4, 5, 6, 7, 8):
-        case.read(FLOW_STATUS + f)
+        case.read(FLOW_STATUS + f, shown_parity=True)
     return case
 
 
@@ -889,13 +905,37 @@ def overlays():
 
 
 def main():
+    global CASES
     builders = [workload, core_reset, register_reset, sram_pairs, malformed, backpressure, register_map, handover, overlays]
-    names = sys.argv[1:]
+    names = [name for name in sys.argv[1:] if not name.startswith("--")]
+    check = "--check" in sys.argv[1:]
+    committed = CASES
+    scratch = tempfile.TemporaryDirectory() if check else None
+    if check:
+        CASES = Path(scratch.name)
+    print(f"LUMA_TAPS {LUMA_TAPS}")
     for build in builders:
         if names and build.__name__ not in names:
             continue
         print(f"case {build.__name__}")
         build().save()
+
+    # Compare the fresh cases with the committed ones
+    if check:
+        differ = []
+        for folder in sorted(CASES.iterdir()):
+            fresh = sorted(p.name for p in folder.iterdir())
+            kept = sorted(p.name for p in (committed / folder.name).glob("*")) if (committed / folder.name).is_dir() else []
+            if fresh != kept:
+                differ.append(f"{folder.name}: files {kept} against {fresh}")
+                continue
+            match, mismatch, errors = filecmp.cmpfiles(folder, committed / folder.name, fresh, shallow=False)
+            differ += [f"{folder.name}/{name}" for name in mismatch + errors]
+        scratch.cleanup()
+        for item in differ:
+            print(f"stale: {item}")
+        print(f"cases {'differ from' if differ else 'equal'} the generator's output")
+        sys.exit(1 if differ else 0)
 
 
 if __name__ == "__main__":
