@@ -1,5 +1,5 @@
 // Azores-MV multiviewer downscaler-compositor
-module azores_mv #(parameter int LUMA_TAPS = 6) (
+module azores_mv #(parameter int LUMA_TAPS = 4) (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        clk_reg,
