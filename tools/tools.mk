@@ -1,0 +1,29 @@
+# Azores-MV tools
+
+THREADS := 8
+
+# synthesis
+SYNTH_EXE := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll*
+SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_OUT_DIR=$(1) SYNTH_THREADS=$(THREADS) \
+  SYNTH_LIBS="$(LIB_FILES)" SYNTH_LEFS="$(LEF_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_FILES="$(SOURCE_FILES)" SYNTH_SDC="$(SDC_FILE)" SYNTH_SDC_DIR=/opt/signoff \
+  $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# layout: OpenROAD scripts in laypnr
+PNR_EXE := laypnr
+PNR_RUN = $(PNR_EXE) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+
+# pictures: openroad, since the layout tool draws none
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+
+# equivalence: reference from the RTL, then the checker on the placed netlist
+EQ_REF_RUN = $(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
+  --findings $(dir $(1))../findings.txt --threads $(THREADS) -o $(1) $(SOURCE_FILES)
+EQ_EXE := eqcheck
+EQ_JOB := tools/eqcheck/job.yaml
+EQ_RUN = $(EQ_EXE) --config $(1)
+
+# commands that the build needs on the machine
+TOOL_COMMANDS := $(SYNTH_EXE) $(PNR_EXE) $(EQ_EXE) openroad verilator signoff
