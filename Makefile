@@ -1,0 +1,144 @@
+# Azores-MV build
+
+TOP := azores_mv
+BUILD := build/flow
+PDK_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TILE_MASTER := RM_IHPSG13_1P_2048x64_c2_bm_bist
+ACC_MASTER := RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+include tools/tools.mk
+
+# sources: design.json when it exists, else the package first and every module
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILE ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["flow"]["sdc"][0])')
+else
+RTL_FILES ?= rtl/azores_mv_pkg.sv $(filter-out rtl/azores_mv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE ?= constraints/func.sdc
+endif
+
+# Synthesis reads a copy of the sources, which the equivalence check reads
+# again, so that both see the same RTL.
+SOURCE_FILES = $(addprefix $(BUILD)/synth/source/,$(RTL_FILES))
+
+# Kit views, slow corner, macros last. The platform's copies of the kit come
+# first, as sign-off reads them, so that the DEF's vias and the timing agree.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LIB_FILES := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM)/lib/$(TILE_MASTER)_slow_1p08V_125C.lib \
+  $(PDK_REF)/sg13g2_sram/lib/$(ACC_MASTER)_slow_1p08V_125C.lib
+LEF_FILES := $(PLATFORM)/lef/sg13g2_tech.lef \
+  $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM)/lef/$(TILE_MASTER).lef \
+  $(PDK_REF)/sg13g2_sram/lef/$(ACC_MASTER).lef
+
+# Each stage is keyed by the content of its inputs and by the key of the
+# stage before, so a stage runs again only when something that it reads has
+# changed, whatever the files' dates.
+content_key = $(shell (cat $(1) && echo '$(2)') | sha256sum | cut -c1-16)
+SYNTH_KEY := $(call content_key,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/unit_cells.py,$(RTL_FILES) $(SDC_FILE) $(LIB_FILES))
+FLOOR_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl flow/pdn.tcl,$(SYNTH_KEY) $(LEF_FILES))
+PLACE_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl,$(FLOOR_KEY))
+EQ_KEY := $(call content_key,flow/eq_netlist.tcl $(EQ_JOB),$(PLACE_KEY))
+
+STAMP := $(BUILD)/stamps
+FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC_FILE) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v \
+  FLOW_LEFS="$(LEF_FILES)" FLOW_LIBS="$(LIB_FILES)"
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+  --scan $(BUILD)/reports/scan_chains.txt --lef $(LEF_FILES)
+
+.PHONY: synth floorplan place ci-flow equiv check-floorplan check-tools ci doc-picture check-floorplan-selftest clean-flow
+
+synth: $(STAMP)/synth.$(SYNTH_KEY)
+floorplan: $(STAMP)/floorplan.$(FLOOR_KEY)
+place: $(STAMP)/place.$(PLACE_KEY)
+equiv: $(STAMP)/equiv.$(EQ_KEY)
+
+$(STAMP)/synth.$(SYNTH_KEY):
+	@test -f $(SDC_FILE) || { echo "synth: no constraints at $(SDC_FILE)"; exit 1; }
+	@mkdir -p $(BUILD)/synth $(BUILD)/reports $(STAMP)
+	@rm -rf $(STAMP)/synth.* $(BUILD)/synth/stages $(BUILD)/synth/source
+	@echo "synth: $(words $(RTL_FILES)) sources, constraints $(SDC_FILE), log $(BUILD)/synth/synth.log"
+	@tar cf - $(RTL_FILES) | (mkdir -p $(BUILD)/synth/source && cd $(BUILD)/synth/source && tar xf -)
+	@$(call SYNTH_RUN,$(BUILD)/synth) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040|FLOW-042|PROOF-001" $(BUILD)/synth/synth.log || true
+	@python3 flow/unit_cells.py $(BUILD)/synth/$(TOP).v $(LIB_FILES) | tee $(BUILD)/reports/1_synth_units.txt
+	@touch $@
+
+$(STAMP)/floorplan.$(FLOOR_KEY): $(STAMP)/synth.$(SYNTH_KEY)
+	@rm -f $(STAMP)/floorplan.*
+	@echo "floorplan: log $(BUILD)/2_floorplan.log"
+	@$(FLOW_ENV) $(call PNR_RUN,flow/floorplan.tcl,$(BUILD)/2_floorplan.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
+	@grep -E "^(outline|zones|scan):|Design area" $(BUILD)/2_floorplan.log
+	@touch $@
+
+$(STAMP)/place.$(PLACE_KEY): $(STAMP)/floorplan.$(FLOOR_KEY)
+	@rm -f $(STAMP)/place.*
+	@echo "place: log $(BUILD)/3_place.log"
+	@$(FLOW_ENV) $(call PNR_RUN,flow/place.tcl,$(BUILD)/3_place.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/3_place.log; exit 1; }
+	@grep -E "^(scan|timing):|Design area" $(BUILD)/3_place.log
+	@$(FLOW_ENV) $(call PICTURE_RUN,flow/picture.tcl,$(BUILD)/3_place_picture.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/3_place_picture.log; exit 1; }
+	@grep -E "^picture:" $(BUILD)/3_place_picture.log
+	@touch $@
+
+# CI: the flow through placement, its checks, then the floorplan targets
+ci-flow: place
+	@echo "ci-flow: checks, log $(BUILD)/ci_checks.log"
+	@$(FLOW_ENV) $(call PNR_RUN,flow/checks.tcl,$(BUILD)/ci_checks.log) > /dev/null 2>&1; status=$$?; \
+	  grep -E "^check|^  " $(BUILD)/ci_checks.log; \
+	  grep -q "^check: all checks passed" $(BUILD)/ci_checks.log && test $$status -eq 0
+	@$(CHECK_FLOORPLAN) --def $(BUILD)/3_place.def
+
+check-floorplan:
+	@$(CHECK_FLOORPLAN) --def $(BUILD)/3_place.def
+
+# The check must fail on the placed design with one bank turned through 180 degrees.
+check-floorplan-selftest: place
+	@mkdir -p $(BUILD)/selftest
+	@sed -E '/ g_bank\\\[4\\\]\.u_bank_slice\.u_tile_sram\.u_macro /s/\) N ;/) S ;/' \
+	  $(BUILD)/3_place.def > $(BUILD)/selftest/rotated.def
+	@! cmp -s $(BUILD)/3_place.def $(BUILD)/selftest/rotated.def || { echo "selftest: bank 4 was not rotated"; exit 1; }
+	@$(CHECK_FLOORPLAN) --def $(BUILD)/selftest/rotated.def > $(BUILD)/selftest/check.log 2>&1; \
+	  status=$$?; grep -E "FAIL|bank 4" $(BUILD)/selftest/check.log; \
+	  if [ $$status -eq 0 ]; then echo "selftest: the check passed a rotated bank"; exit 1; fi
+	@echo "selftest: the floorplan check failed on the rotated bank, as it must"
+
+# The checker refuses inputs in its own folder and paths through links, so
+# it runs in the real folder with its inputs one folder below.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+$(STAMP)/equiv.$(EQ_KEY): $(STAMP)/place.$(PLACE_KEY)
+	@rm -rf $(STAMP)/equiv.* $(BUILD)/eq
+	@mkdir -p $(BUILD)/eq/in
+	@echo "equivalence: placed netlist without scan outputs, log $(BUILD)/eq/check.log"
+	@$(FLOW_ENV) $(call PNR_RUN,flow/eq_netlist.tcl,$(BUILD)/eq/netlist.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/eq/netlist.log; exit 1; }
+	@$(call EQ_REF_RUN,$(BUILD)/eq/in/ref.v) > $(BUILD)/eq/ref.log 2>&1 || { tail -20 $(BUILD)/eq/ref.log; exit 1; }
+	@cp -r $(BUILD)/synth/stages $(BUILD)/eq/in/stages
+	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBS@|$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIB_FILES),'$(lib)')))|" \
+	  $(EQ_JOB) > $(BUILD)/eq/job.yaml
+	@cd "$$(realpath $(BUILD)/eq)" && $(call EQ_RUN,job.yaml) > check.log 2>&1; status=$$?; tail -5 check.log; \
+	  test $$status -eq 0 || { echo "equivalence: exit $$status, not proved"; exit 1; }
+	@touch $@
+
+# The README's picture of the placed design: drawn at 2400 pixels, where the
+# cells still show, then halved (needs ImageMagick)
+doc-picture: place
+	@mkdir -p doc/images
+	@convert $(BUILD)/reports/3_place.png -resize 50% -strip doc/images/placed.png
+	@echo "picture: doc/images/placed.png"
+
+# Stop early when a command that the build needs is missing
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "check-tools: $(words $(TOOL_COMMANDS)) commands found"
+
+# Continuous integration: model, cases, function sign-off, flow, checks
+ci: check-tools
+	@scripts/ci.sh
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/reports $(BUILD)/eq $(BUILD)/selftest $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.log

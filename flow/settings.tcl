@@ -1,0 +1,63 @@
+# Azores-MV flow settings
+
+# design
+set top azores_mv
+set tile_master RM_IHPSG13_1P_2048x64_c2_bm_bist
+set acc_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# floorplan outline in um, derived in the design plan, section Floorplan
+set site CoreSite
+set core_width 7879.68
+set core_height 1825.74
+set core_margin_x 9.60
+set core_margin_y 7.56
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set target_utilization 52
+set utilization_margin 5
+
+# floorplan macros and zones
+set macro_halo_x 20.0
+set macro_halo_y 10.0
+set acc_gap 20.0
+set bank_gap 40.0
+set bank_columns 6
+set west_to_bank_gap 40.0
+set west_units {u_line_input u_hfilter u_vaccum u_tile_writer u_reg_bank_west}
+set east_units {u_compositor u_reg_port u_reg_bank_east}
+
+# pins, edge stretches in um from the die's west end
+set input_link_span {300 2000}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3 Metal5}
+set signal_layers Metal1-Metal5
+
+# power grid
+set rail_width 0.44
+set strap_tm1_width 2.2
+set strap_tm1_pitch 75.6
+set strap_tm1_offset 37.8
+set macro_m5_width 2.2
+set macro_m5_pitch 25.2
+set macro_m5_offset 6.0
+
+# scan
+set scan_chains_core 8
+set scan_chain_reg 8
+set scan_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_out_buffer sg13g2_buf_2
+set scan_strip 20.0
+set scan_en_fanout 8
+set sync_first_stages {meta stage1}
+
+# placement
+set place_density 0.60
+set ocv_early 0.95
+set ocv_late 1.05
+set raised_period 11.111
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
