@@ -1,0 +1,51 @@
+eq-01-golden-x-free
+===================
+
+The first equivalence check of the placed, scan-stitched netlist
+(``place-04-derived-outline``) against the RTL ran in mode ``replace`` with
+``golden_x: free``, both clocks, ``scan_en`` held at 0 and the scan outputs
+removed from both sides. A first try without a named reset ended inconclusive
+after seven minutes. With ``rst_core_n`` and ``rst_reg_n`` named as resets it
+ran into its budget after 49 minutes.
+
+::
+
+   diagnosis: points that differ, with registers paired by name or behaviour (64): _5621_[0]:data, _5622_[0]:data, ...
+   diagnosis: registers without partner (none found): golden _5512_[0], golden _5512_[1], ...
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 2927 s
+
+The registers that differ are ``u_compositor.rq_valid`` and ``rq_bank``. The
+reference's findings show why: two array reads in the compositor can pass the
+end of their arrays, so the RTL leaves an x there that the netlist fills with
+some value.
+
+::
+
+   x u_compositor.slot_cfg
+   compositor.sv:166: this read of tile_shadow can pass the end of [11:0]
+   compositor.sv:468: this read of skid can pass the end of [0:10]
+
+Under ``golden_x: free`` the netlist must agree with every value of such an x,
+which no netlist can do. The job now uses ``golden_x: dont_care``, where an x
+of the RTL may be any value (``eq-02-golden-x-dont-care``). The RTL can remove
+the need for it by giving both arrays a power of two entries, or by bounding
+the index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - golden_x
+     - verdict
+     - time
+   * - eq-01-golden-x-free
+     - free
+     - inconclusive (exit 2)
+     - 49 min
+   * - eq-02-golden-x-dont-care
+     - dont_care
+     - equivalent (exit 0)
+     - under 1 min
+
+The two runs checked different RTL, because ``LUMA_TAPS`` went from 6 to 4
+between them, so the time is no exact comparison.
