@@ -295,3 +295,294 @@ acknowledge is high, so the holding register takes it as qualified data.
 ``rst_core_n`` is also brought into ``clk_reg``: asserted asynchronously and
 released through two flops, it holds the acknowledge synchronizer cleared, so
 ``reg_ack`` cannot rise during a core reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 46
+
+   * - memory
+     - macro
+     - count
+     - use
+   * - accumulator
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 3
+     - the two open rows of 16-bit accumulators of each flow, 768 of 1024
+       words used
+   * - tile bank
+     - ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
+     - 12
+     - two buffers of one 96x54 tile of one flow, 972 of 1024 words used in
+       each buffer
+
+The accumulator address is {component, f div 3, x}. Luma (component 0) of
+flow f is in SRAM f mod 3 and its chroma (component 1) in SRAM (f + 1) mod 3,
+so every SRAM holds the luma of four flows and the chroma of four others. The
+tile bank address is {buffer, word}, with luma rows at 12 r + k and chroma
+rows at 648 + 12 r + k.
+
+The two-port macro has no conflict handling, and its read data appears after
+the clock edge that samples the address. Every ``*_DLY`` pin is tied to 1, as
+the kit's datasheet requires, and every bit-mask input is tied high, so that
+only address, data and control pins need hold repair. The BIST inputs are tied
+inactive.
+
+The tile SRAM's clock-to-output is 9.0 ns at the slow corner (9.45 ns with 5%
+OCV). At 90 MHz (11.111 ns) this leaves about 1.1 ns for the wire to the
+capture register, its setup and the clock skew, so the capture register sits
+at each bank's output pins and the long return wire gets its own cycle. The
+accumulator SRAM's 7.41 ns (7.78 ns derated) is captured the same way.
+
+The accumulator's same-address bypass covers a read that meets a word written
+in the last three cycles. With 96 outputs to every line and one output a cycle
+at most, one word of a flow comes back only 96 or more cycles later, so the
+bypass never selects the forwarded word in traffic that the interface allows.
+It is kept because the macro gives no guarantee for such a read, and the mutants
+inside it cannot be caught by any test (see Testbench).
+Reference model
+---------------
+
+The reference model in ``model/azores_mv_model.py`` computes every tile and mosaic word bit-exactly from the rules of the Azores-MV interface specification. It is plain Python 3.11 with the standard library only, and the testbench builds its expected data with it. The model knows no cycles, so it never drops a frame because a tile is still waiting to be shown. It fills every frame and records every tile that completes. A frame that the block drops is one whose tile never appears. The testbench therefore accepts a shown tile when it equals one of the model's tiles of that flow, in non-decreasing frame order.
+
+The model also settles a few points that the specification leaves open. ``LINE_BEATS`` = 0 counts as 1 in the length checks as well as in the filter. The alarm and border overlays also apply to positions that show the background. The frame index counts the ``in_sof`` bursts that start a frame, from construction on and across core resets. ``SHOWN_BUFFER`` reads 0 after a reset and flips at each hand-over. The model's ``FRAME_CUT``, ``LONG_LINE`` and ``SHORT_LINE`` match the block only while the block drops no frame, because the block neither checks the lines of a dropped frame nor cuts it.
+
+``python3 model/check_model.py`` runs the model's self-check: twelve hand-worked cases (register map, flat grey, linear ramp, row split, rounding and saturation, edge clamps, short and long lines, chroma interleave, overlay blend, odd border width, frames). It prints one line for each case and exits with 1 on any mismatch.
+
+Testbench
+---------
+
+The self-checking testbench ``tb/azores_mv_tb.sv`` drives the block from
+scripts that ``tests/gen_cases.py`` writes into ``tests/cases/`` with the
+reference model. Every shown tile is compared word by word with the complete
+tiles that the model made for its flow, and whole mosaic frames are compared
+where the model gives them. Monitors check both links, the register handshake
+and clock-edge timing in every run. You select a run with ``+test=NAME``. Run
+``python3 tests/gen_cases.py`` after you change the model, a case or
+``LUMA_TAPS``. ``python3 tests/gen_cases.py --check`` fails when a committed
+case differs from the generator's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - run
+     - checks
+     - review finding
+   * - ``workload``
+     - Twelve flows interleaved at full rate with sharpening filters.
+       ``in_ready`` stays high, and every flow's tile is shown. Prints
+       ``FIGURE in_px_per_cycle``. It is also the power workload.
+     -
+   * - ``core_reset``
+     - Core resets at several phases of a cycle, in mid-burst, with a write
+       or a read in flight. Beats are counted on both links, and the
+       background is shown until each flow's first tile after the reset.
+     - DR-2, DR-4, DR-5
+   * - ``register_reset``
+     - Register-domain resets with accesses in flight and before each
+       acknowledge, with the video running. In test mode, pulses on both
+       reset ports change no register, stop no access and do not interrupt
+       the video.
+     - DR-3
+   * - ``sram_pairs``
+     - Every ordered pair of flows back to back, so that luma and chroma of
+       neighbouring lines meet at one accumulator SRAM.
+     - DR-1
+   * - ``malformed``
+     - Bad flow IDs, long, short and joined lines, missing and repeated
+       ``in_sof``, ``LINE_BEATS`` of 0, a one-beat line behind a full line,
+       field selection and a disabled flow. ``STATUS`` and the tiles are
+       checked.
+     -
+   * - ``backpressure``
+     - Random and long ``out_ready`` stalls with words held unchanged. A
+       tile's last line is filtered at a step of 4.0 with the input idle
+       after it.
+     -
+   * - ``register_map``
+     - Defaults of all 1024 addresses, ``STATUS`` set and clear, two data
+       patterns written to every register and read back, one more write to
+       each bank and every register read again, defaults after a core reset,
+       registers kept through a register-domain reset.
+     -
+   * - ``handover``
+     - Frames faster than mosaic frames, with dropped frames and no torn
+       tile. Frames start while the flows show different buffers, and two
+       positions that show one flow show the same tile. ``SHOWN_BUFFER`` is
+       checked against the hand-overs that the mosaic showed.
+     - DR-2
+   * - ``overlays``
+     - Borders of odd and even width, alarm and border blends with alphas
+       at and above 16, and the background colour, compared with two mosaic
+       frames of the model.
+     -
+
+The power-up reset is applied twice. With every flop starting at 0 in a
+two-state simulation, the synchronized reset only falls at its second
+assertion, and flops behind clock gates need that edge.
+
+Known weaknesses of the testbench:
+
+- Four of the thirty mutants of the sign-off draw survive. Three sit in the
+  accumulator's same-address bypass or the registers that feed it, which legal
+  traffic never selects (see Memories). The fourth holds the ``scan_mode``
+  bypass of the ``clk_reg`` copy of the core reset stuck low. It only matters
+  in the two ``clk_reg`` cycles after ``scan_mode`` rises during a reset, and
+  the first acknowledge takes longer than that to return.
+- Only the ``handover`` run writes a bank that is being shown and checks the
+  new tile afterwards, so it alone would catch a tile write lost behind a
+  raster read.
+- The shown-buffer check of ``handover`` covers flows 4 to 7 only.
+- Border widths 0 and 7 and coefficient changes while a line is being
+  filtered are not tested.
+
+Floorplan
+---------
+
+The die is 7898.88 x 1840.86 um around a core of 7879.68 x 1825.74 um (4.3:1).
+The core sits 9.60 um (x) and 7.56 um (y) inside the die, so that it lies on
+the 0.48 um site grid and the 0.42 um track grid. The outline was derived from
+the synthesized cell area of ``synth-01-four-taps`` and is derived again at RTL
+freeze.
+
+Both SRAMs have every signal pin on the bottom edge of their LEF (Metal2,
+y = 0), and their supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are upright
+Metal4 stripes. In R0 the pins face south and in MX they face north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - orientation
+   * - ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
+     - 784.48 x 626.70
+     - 12
+     - north row R0, south row MX
+   * - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 685.49 x 385.37
+     - 3
+     - MX
+
+Each macro has a keep-out of 20 um to the west and east and 10 um to the north
+and south, with no rows inside it. The side keep-outs of neighbouring bank
+columns fill the 40 um gaps, so the gaps carry routes only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - quantity
+     - derivation
+     - value
+   * - core height
+     - 2 x 626.70 + 2 x 10 + 550, rounded up to 483 rows of 3.78 um
+     - 1825.74 um
+   * - channel between keep-outs
+     - 1825.74 - 2 x 626.70 - 2 x 10
+     - 552.34 um (1315 Metal3 and Metal5 tracks)
+   * - west zone
+     - 3 x 685.49 + 2 x 20 + 40
+     - 2136.47 um
+   * - bank zone
+     - 6 x 784.48 + 5 x 40
+     - 4906.88 um
+   * - macro area
+     - 12 x 784.48 x 626.70 + 3 x 685.49 x 385.37
+     - 6.692 mm2
+   * - cell area
+     - synthesized cells with their scan twins
+     - 0.788 mm2
+   * - core area at 52%
+     - (6.692 + 0.788) / 0.52
+     - 14.385 mm2
+   * - core width
+     - 14.385 mm2 / 1825.74 um, rounded up to the site
+     - 7879.68 um
+   * - east zone
+     - 7879.68 - 2136.47 - 4906.88
+     - 836.33 um
+
+Bank b is placed in column b mod 6 and row b div 6. Row 0 is the north row, in
+R0 and flush with the north core edge. Row 1 is the south row, in MX and flush
+with the south edge. The accumulator SRAMs 0 to 2 stand in a row along the
+south edge of the west zone, in MX, 20 um apart. The flow finds each macro by
+its master and instance path, and stops if one has no place.
+
+For the first placements the units are fenced into their zones. The west
+datapath and ``u_reg_bank_west`` go in the west zone, ``u_compositor``,
+``u_reg_port`` and ``u_reg_bank_east`` in the east zone, and each bank slice
+in the half of the channel in front of its bank's pins. Without the fences the
+placer packed every unit into the channel. The fences are released before the
+timing-driven placement, because held fences shut repair buffers out.
+
+Pins
+~~~~
+
+All pins are on Metal2 or Metal4, each bus in bit order, and none is on a
+short edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge and place
+   * - ``in_*``
+     - north edge, 300 to 2000 um
+   * - ``clk_core``, ``rst_core_n``
+     - north edge, in the gap between bank columns 2 and 3
+   * - ``scan_*``
+     - north edge, east zone
+   * - ``out_*``
+     - south edge, west half of the east zone
+   * - ``reg_*``, ``clk_reg``, ``rst_reg_n``
+     - south edge, east half of the east zone
+
+Power grid
+~~~~~~~~~~
+
+- Metal1 rails, 0.44 um wide, run along every row and reach the TopMetal1
+  straps by stacked vias.
+- TopMetal1 straps, 2.2 um wide at a 75.6 um pitch, form the block's VDD and
+  VSS pins. TopMetal2 is left to the chip.
+- Over each SRAM, Metal5 stripes 2.2 um wide at a 25.2 um pitch join the
+  macro's Metal4 pins to TopMetal1. The pitch stays under 27 um so that a VDD
+  stripe crosses the short ``VDD!`` pins at the pin edge.
+- ``VDD!`` and ``VDDARRAY!`` connect to VDD, and ``VSS!`` to VSS.
+
+The integration notes give the feed points where the chip's TopMetal2 straps
+cross the block, and the block's share of the IR-drop limit (1.5% of each
+rail).
+
+Scan
+----
+
+After the floorplan every flop is swapped for its scan twin under the same
+name (for example ``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``), with its scan
+enable on ``scan_en``. After the first global placement the ``clk_core`` flops
+are split along x into 8 spans of equal count, and each span is walked in
+20 um strips, every other strip backwards. The ``clk_reg`` flops form chain 8.
+No chain ends on a flop that loads a port, a constant or another clock's flop,
+so no chain ends on a synchronizer's first stage. Each chain ends in a buffer
+on its ``scan_out`` port. The clock gates take ``scan_en`` on their test
+enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length (flops)
+   * - 0 to 7
+     - ``clk_core``
+     - 1029 or 1030 (8239 in all)
+   * - 8
+     - ``clk_reg``
+     - 82
+
+Chain lengths are written to ``build/flow/reports/scan_chains.txt`` and the
+flop order to ``scan_order.txt`` at each placement.
