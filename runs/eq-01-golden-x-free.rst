@@ -8,22 +8,10 @@ removed from both sides. A first try without a named reset ended inconclusive
 after seven minutes. With ``rst_core_n`` and ``rst_reg_n`` named as resets it
 ran into its budget after 49 minutes.
 
-::
-
-   diagnosis: points that differ, with registers paired by name or behaviour (64): _5621_[0]:data, _5622_[0]:data, ...
-   diagnosis: registers without partner (none found): golden _5512_[0], golden _5512_[1], ...
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 2927 s
-
 The registers that differ are ``u_compositor.rq_valid`` and ``rq_bank``. The
 reference's findings show why: two array reads in the compositor can pass the
 end of their arrays, so the RTL leaves an x there that the netlist fills with
 some value.
-
-::
-
-   x u_compositor.slot_cfg
-   compositor.sv:166: this read of tile_shadow can pass the end of [11:0]
-   compositor.sv:468: this read of skid can pass the end of [0:10]
 
 Under ``golden_x: free`` the netlist must agree with every value of such an x,
 which no netlist can do. The job now uses ``golden_x: dont_care``, where an x
@@ -49,3 +37,5 @@ the index.
 
 The two runs checked different RTL, because ``LUMA_TAPS`` went from 6 to 4
 between them, so the time is no exact comparison.
+
+The tool's own log lines for this run are kept in ``tools/logs/eq-01-golden-x-free.txt``.

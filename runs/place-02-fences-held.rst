@@ -8,9 +8,6 @@ broke down on the reset and link reset nets.
 ::
 
    timing: 11.561 ns period, setup WNS -10.071 ns, TNS -4475.41 ns, hold WNS -0.593 ns
-   [INFO GPL-0014] Region name: top-level.
-   [INFO GPL-0018] Movable instances area:        201.398 um^2
-   [INFO RSZ-9935] Room is short: the rows, or -max_utilization, leave 1 um^2 for buffers and larger cells.
 
 The fences covered every row of the core, and the placer keeps every cell that
 belongs to no fence outside all of them. The buffers that the timed placement
@@ -47,3 +44,5 @@ In ``place-03-fences-released`` the west units lie at the east end of the
 west zone, under the input link pins, each bank slice lies in front of its
 bank and the compositor lies in the east zone beside the output link. The RTL
 changed by seven registers between the two runs.
+
+The tool's own log lines for this run are kept in ``tools/logs/place-02-fences-held.txt``.

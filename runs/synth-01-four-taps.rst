@@ -6,10 +6,6 @@ functional constraints at 86.5 MHz. The cells are counted by unit in
 ``build/flow/reports/1_synth_units.txt``. Logic that carries no unit in its
 name is counted with the nearest register or macro that it feeds.
 
-::
-
-   Note: [FLOW-040] 37228 cells, 8321 of them registers, area 7359389.4; the clock of 11.56 ns is met with 0.19 ns to spare
-
 .. list-table::
    :header-rows: 1
 
@@ -69,3 +65,5 @@ area by 14.5 um2 a register, to 0.788 mm2.
 
 The estimate's latest path runs inside the compositor, from
 ``word_background`` to ``blend_word[23]``, and meets the clock by 0.19 ns.
+
+The tool's own log lines for this run are kept in ``tools/logs/synth-01-four-taps.txt``.
