@@ -27,3 +27,11 @@ EQ_RUN = $(EQ_EXE) --config $(1)
 
 # commands that the build needs on the machine
 TOOL_COMMANDS := $(SYNTH_EXE) $(PNR_EXE) $(EQ_EXE) openroad verilator signoff
+
+# simulation: four states, zero delay, the cell models without their specify
+# blocks and the SRAM models' functional view
+SIM_EXE := poppy
+SIM_THREADS := 4
+SIM_OPTIONS := --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify +define+FUNCTIONAL
+SIM_RUN = $(SIM_EXE) sim $(SIM_OPTIONS) -f $(1) --top $(2) --seed $(3) $(4)
+TOOL_COMMANDS += $(SIM_EXE)
