@@ -142,3 +142,52 @@ ci: check-tools
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/reports $(BUILD)/eq $(BUILD)/selftest $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.log
+
+# Scan shift and four-state reset simulations
+
+SCANSIM_DIR := build/scansim
+SCANSIM_NETLIST ?= $(BUILD)/3_place.v
+SCANSIM_MODELS := $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_REF)/sg13g2_sram/verilog/$(TILE_MASTER).v \
+  $(PDK_REF)/sg13g2_sram/verilog/$(ACC_MASTER).v \
+  $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SCANSIM_COMMAND := '$(call SIM_RUN,@FILES@,@TOP@,@SEED@,@ARGS@)'
+SCAN_SHIFT = python3 scripts/scan_shift.py --sim $(SCANSIM_COMMAND) --models $(SCANSIM_MODELS) \
+  --report $(BUILD)/reports/scan_chains.txt --order $(BUILD)/reports/scan_order.txt --netlist $(SCANSIM_NETLIST)
+RESET_XCHECK = python3 scripts/reset_xcheck.py --sim $(SCANSIM_COMMAND) --models $(SCANSIM_MODELS) --design design.json
+
+.PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest
+
+scan-sim:
+	@$(SCAN_SHIFT) --out $(SCANSIM_DIR)/shift
+
+# Run the scan check on a broken copy of the netlist ($(2)) and require
+# exit 1 with exactly the chains $(3) failing.
+define scan_selftest
+@mkdir -p $(SCANSIM_DIR)/selftest
+@$(SCAN_SHIFT) $(2) --out $(SCANSIM_DIR)/selftest/$(1) > $(SCANSIM_DIR)/selftest/$(1).log 2>&1; \
+  status=$$?; grep -E "cut at|exchanged|FAIL|passed" $(SCANSIM_DIR)/selftest/$(1).log; \
+  failing=$$(sed -n 's/^scan: chain \([0-9]*\) length [0-9]* FAIL.*/\1/p' $(SCANSIM_DIR)/selftest/$(1).log | xargs); \
+  if [ $$status -ne 1 ] || [ "$$failing" != "$(3)" ]; then \
+    echo "selftest: chains $(3) had to fail with exit 1, got exit $$status and chains '$$failing'"; exit 1; fi
+endef
+
+# Chains 2 and 5 have the same length, so only their patterns tell them apart.
+scan-sim-selftest:
+	$(call scan_selftest,cut,--cut 3,3)
+	$(call scan_selftest,swap,--swap 2 5,2 5)
+	@echo "selftest: the scan check failed on the cut chain and on the exchanged chains, as it must"
+
+xcheck:
+	@$(RESET_XCHECK) --netlist $(SCANSIM_NETLIST) --out $(SCANSIM_DIR)/xcheck
+
+xcheck-selftest:
+	@mkdir -p $(SCANSIM_DIR)/selftest
+	@$(RESET_XCHECK) --drop-reset rtl/compositor.sv:out_valid --out $(SCANSIM_DIR)/selftest/xcheck \
+	  > $(SCANSIM_DIR)/selftest/xcheck.log 2>&1; status=$$?; \
+	  grep -E "deleted|FAIL|passed" $(SCANSIM_DIR)/selftest/xcheck.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "rtl: out_valid FAIL" $(SCANSIM_DIR)/selftest/xcheck.log; then \
+	    echo "selftest: the reset check did not fail on out_valid"; exit 1; fi
+	@echo "selftest: the reset check failed on out_valid without its reset, as it must"

@@ -43,6 +43,10 @@ step signoff-function signoff_step "$out/signoff-function" signoff/azores_mv.tom
   --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
 step flow make ci-flow
 step floorplan-selftest make check-floorplan-selftest
+step scan-shift make scan-sim
+step scan-shift-selftest make scan-sim-selftest
+step reset-xcheck make xcheck
+step reset-xcheck-selftest make xcheck-selftest
 step equivalence make equiv
 step signoff-early signoff_step "$out/signoff-early" signoff/azores_mv.toml \
   --early build/flow/3_place.def --out "$out/signoff-early"
