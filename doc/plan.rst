@@ -586,3 +586,31 @@ enable.
 
 Chain lengths are written to ``build/flow/reports/scan_chains.txt`` and the
 flop order to ``scan_order.txt`` at each placement.
+
+Scan shift check
+~~~~~~~~~~~~~~~~
+
+``make scan-sim`` simulates shift mode on the placed, stitched netlist with the
+kit's cell and SRAM models, in four states and without timing. Both clocks run
+at 40 ns with ``scan_en`` and ``scan_mode`` high and both resets asserted. The
+chain lengths are read from ``scan_chains.txt``, and every chain is given its
+own random pattern for the longest chain's length plus 128 shifts. Each
+``scan_out`` must deliver its own pattern after exactly the reported length,
+so a chain that is longer, shorter, broken, inverted or crossed with another
+fails. A missing or unreadable report fails too. To check the routed netlist,
+set ``SCANSIM_NETLIST=build/flow/6_final.v``. ``make scan-sim-selftest`` must
+fail on a copy with chain 3 cut and on one with the inputs of chains 2 and 5
+exchanged. The simulation has no timing, so shift setup and hold are left to
+the timing sign-off in ``shift`` mode.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make xcheck`` simulates the RTL and the placed netlist from unknown state.
+Both resets are held for 16 ``clk_reg`` cycles with the clocks running at
+their design periods, then released, with every input at a fixed value.
+``in_ready``, ``out_valid``, ``out_sof``, ``out_eol``, ``reg_ack`` and
+``scan_out`` must be known in every sample from 8 cycles into the reset to 200
+``clk_core`` cycles after release. The check shows that the outputs are
+defined, not that every flop has a reset. ``make xcheck-selftest`` must fail
+on a copy of the RTL in which ``out_valid`` has no reset.
