@@ -15,8 +15,23 @@ SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_OUT_DIR=$(1) SYNTH_THREADS=$(THREADS) \
 PNR_EXE := laypnr
 PNR_RUN = $(PNR_EXE) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 
+# The router's tree builder spends skew on timing unless bounded, and its
+# repairs buffer against crosstalk, which no limit of the block asks for.
+# Its estimates follow the platform's extraction rules once it has them.
+PNR_CTS_ARGS := -max_skew 0.1
+PNR_STEP_TCL = set_signoff_parts -noise_cures 0; \
+  set_extraction_rules_file -flow $(PLATFORM)/rcx_patterns.rules
+
 # pictures: openroad, since the layout tool draws none
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+
+# The congestion map needs openroad's window, drawn off screen.
+MAP_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(THREADS) -no_splash -log $(2) $(1)
+
+# GDS merge: KLayout in batch mode with the flow's merge script
+GDS_EXE := klayout
+GDS_RUN = $(GDS_EXE) -zz -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) \
+  -rd lyt_file=$(PLATFORM)/sg13g2.lyt -rd lef_files="$(LEF_FILES)" -rd cell_gds="$(GDS_FILES)"
 
 # equivalence: reference from the RTL, then the checker on the placed netlist
 EQ_REF_RUN = $(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
