@@ -21,16 +21,24 @@ endif
 # again, so that both see the same RTL.
 SOURCE_FILES = $(addprefix $(BUILD)/synth/source/,$(RTL_FILES))
 
-# Kit views, slow corner, macros last. The platform's copies of the kit come
-# first, as sign-off reads them, so that the DEF's vias and the timing agree.
+# Kit views, slow and fast corners, macros last. The platform's copies of the
+# kit come first, as sign-off reads them, so that the DEF's vias and the
+# timing agree. The SRAMs' fast views are characterized at -55 C, the cells'
+# at -40 C.
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 LIB_FILES := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM)/lib/$(TILE_MASTER)_slow_1p08V_125C.lib \
   $(PDK_REF)/sg13g2_sram/lib/$(ACC_MASTER)_slow_1p08V_125C.lib
+FAST_LIB_FILES := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PLATFORM)/lib/$(TILE_MASTER)_fast_1p32V_m55C.lib \
+  $(PDK_REF)/sg13g2_sram/lib/$(ACC_MASTER)_fast_1p32V_m55C.lib
 LEF_FILES := $(PLATFORM)/lef/sg13g2_tech.lef \
   $(PLATFORM)/lef/sg13g2_stdcell.lef \
   $(PLATFORM)/lef/$(TILE_MASTER).lef \
   $(PDK_REF)/sg13g2_sram/lef/$(ACC_MASTER).lef
+
+GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(TILE_MASTER).gds \
+  $(PDK_REF)/sg13g2_sram/gds/$(ACC_MASTER).gds
 
 # Each stage is keyed by the content of its inputs and by the key of the
 # stage before, so a stage runs again only when something that it reads has
@@ -40,19 +48,28 @@ SYNTH_KEY := $(call content_key,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/t
 FLOOR_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl flow/pdn.tcl,$(SYNTH_KEY) $(LEF_FILES))
 PLACE_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl,$(FLOOR_KEY))
 EQ_KEY := $(call content_key,flow/eq_netlist.tcl $(EQ_JOB),$(PLACE_KEY))
+CTS_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/clocks.tcl flow/cts.tcl tools/tools.mk,$(PLACE_KEY) $(FAST_LIB_FILES))
+GROUTE_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/clocks.tcl flow/groute.tcl flow/congestion.tcl tools/tools.mk,$(CTS_KEY))
+ROUTE_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/clocks.tcl flow/route.tcl flow/picture.tcl tools/tools.mk,$(GROUTE_KEY))
+GDS_KEY := $(call content_key,flow/gds.py tools/tools.mk,$(ROUTE_KEY) $(GDS_FILES))
 
 STAMP := $(BUILD)/stamps
 FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC_FILE) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v \
-  FLOW_LEFS="$(LEF_FILES)" FLOW_LIBS="$(LIB_FILES)"
+  FLOW_LEFS="$(LEF_FILES)" FLOW_LIBS="$(LIB_FILES)" FLOW_FAST_LIBS="$(FAST_LIB_FILES)" \
+  FLOW_CTS_ARGS="$(PNR_CTS_ARGS)" FLOW_STEP_TCL="$(PNR_STEP_TCL)"
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
   --scan $(BUILD)/reports/scan_chains.txt --lef $(LEF_FILES)
 
-.PHONY: synth floorplan place ci-flow equiv check-floorplan check-tools ci doc-picture check-floorplan-selftest clean-flow
+.PHONY: synth floorplan place cts groute route gds ci-flow equiv check-floorplan check-tools ci doc-picture check-floorplan-selftest clean-flow
 
 synth: $(STAMP)/synth.$(SYNTH_KEY)
 floorplan: $(STAMP)/floorplan.$(FLOOR_KEY)
 place: $(STAMP)/place.$(PLACE_KEY)
 equiv: $(STAMP)/equiv.$(EQ_KEY)
+cts: $(STAMP)/cts.$(CTS_KEY)
+groute: $(STAMP)/groute.$(GROUTE_KEY)
+route: $(STAMP)/route.$(ROUTE_KEY)
+gds: $(STAMP)/gds.$(GDS_KEY)
 
 $(STAMP)/synth.$(SYNTH_KEY):
 	@test -f $(SDC_FILE) || { echo "synth: no constraints at $(SDC_FILE)"; exit 1; }
@@ -79,6 +96,40 @@ $(STAMP)/place.$(PLACE_KEY): $(STAMP)/floorplan.$(FLOOR_KEY)
 	@grep -E "^(scan|timing):|Design area" $(BUILD)/3_place.log
 	@$(FLOW_ENV) $(call PICTURE_RUN,flow/picture.tcl,$(BUILD)/3_place_picture.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/3_place_picture.log; exit 1; }
 	@grep -E "^picture:" $(BUILD)/3_place_picture.log
+	@touch $@
+
+$(STAMP)/cts.$(CTS_KEY): $(STAMP)/place.$(PLACE_KEY)
+	@rm -f $(STAMP)/cts.*
+	@echo "cts: log $(BUILD)/4_cts.log"
+	@$(FLOW_ENV) $(call PNR_RUN,flow/cts.tcl,$(BUILD)/4_cts.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
+	@grep -E "^(clocks: (taps|SRAM|clk_)|sram:|timing:)|Design area" $(BUILD)/4_cts.log
+	@touch $@
+
+$(STAMP)/groute.$(GROUTE_KEY): $(STAMP)/cts.$(CTS_KEY)
+	@rm -f $(STAMP)/groute.*
+	@echo "groute: log $(BUILD)/5_groute.log"
+	@$(FLOW_ENV) $(call PNR_RUN,flow/groute.tcl,$(BUILD)/5_groute.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/5_groute.log; exit 1; }
+	@grep -E "^(congestion|antennas|sram|timing):" $(BUILD)/5_groute.log
+	@$(FLOW_ENV) $(call MAP_RUN,flow/congestion.tcl,$(BUILD)/5_groute_map.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/5_groute_map.log; exit 1; }
+	@grep -E "^picture:" $(BUILD)/5_groute_map.log
+	@touch $@
+
+$(STAMP)/route.$(ROUTE_KEY): $(STAMP)/groute.$(GROUTE_KEY)
+	@rm -f $(STAMP)/route.*
+	@echo "route: log $(BUILD)/6_route.log"
+	@$(FLOW_ENV) $(call PNR_RUN,flow/route.tcl,$(BUILD)/6_route.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/6_route.log; exit 1; }
+	@grep -E "^(route|sram|timing):|Design area" $(BUILD)/6_route.log
+	@$(FLOW_ENV) FLOW_PICTURE=6_final FLOW_PICTURE_WIRES=1 $(call PICTURE_RUN,flow/picture.tcl,$(BUILD)/6_final_picture.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/6_final_picture.log; exit 1; }
+	@grep -E "^picture:" $(BUILD)/6_final_picture.log
+	@touch $@
+
+# The merge names every LEF itself, because the technology file looks for
+# them beside the DEF and would drop the signal vias with a warning alone.
+$(STAMP)/gds.$(GDS_KEY): $(STAMP)/route.$(ROUTE_KEY)
+	@rm -f $(STAMP)/gds.* $(BUILD)/6_final.gds
+	@echo "gds: log $(BUILD)/6_final_gds.log"
+	@$(call GDS_RUN,$(BUILD)/6_final.def,$(BUILD)/6_final.gds) > $(BUILD)/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
+	@grep -E "^gds:" $(BUILD)/6_final_gds.log
 	@touch $@
 
 # CI: the flow through placement, its checks, then the floorplan targets
@@ -141,7 +192,8 @@ ci: check-tools
 	@scripts/ci.sh
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/reports $(BUILD)/eq $(BUILD)/selftest $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.log
+	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/reports $(BUILD)/eq $(BUILD)/selftest $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.log \
+	  $(BUILD)/*.guide $(BUILD)/*.spef $(BUILD)/*.gds
 
 # Scan shift and four-state reset simulations
 

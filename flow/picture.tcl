@@ -22,7 +22,13 @@ foreach lef $lef_files {
 }
 read_def $build_dir/$stage.def
 
-# draw cells, macros and pins without the grid and wires
-save_image -width $width -display_option {Layers/* false} -display_option {Nets/* false} \
-  -display_option {Misc/Instances/Names false} $picture
+# Draw cells, macros and pins without the grid and wires, or with the signal
+# wires of a routed design.
+if {[info exists ::env(FLOW_PICTURE_WIRES)]} {
+  save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} $picture
+} else {
+  save_image -width $width -display_option {Layers/* false} -display_option {Nets/* false} \
+    -display_option {Misc/Instances/Names false} $picture
+}
 puts "picture: $picture"

@@ -61,3 +61,32 @@ set ocv_early 0.95
 set ocv_late 1.05
 set raised_period 11.111
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+# clock tree
+set trunk_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_8
+set sram_buffer sg13g2_buf_8
+set sram_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set pad_buffer sg13g2_buf_2
+set trunk_segment 450.0
+set cluster_size 8
+set clock_fanout 8
+set sram_output_reach 100.0
+# The SRAMs' advance at the fast corner is about 0.43 of that at the slow
+# one, so the aim sits high in the slow window to keep the fast floor.
+set sram_advance 0.965
+set sram_advance_window {0.90 1.00}
+set sram_advance_fast 0.40
+set sram_advance_margin 0.02
+set hold_margin 0.10
+set routed_hold_margin 0.15
+
+# routing
+set route_layers Metal2-Metal5
+set trunk_layers Metal4-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set limit_margin 15
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules rcx_patterns.rules
