@@ -9,3 +9,10 @@ place-05-four-taps,place,7879.68x1825.74,11.561,0.859,0.00,-0.643,0.589,0.00,not
 eq-02-golden-x-dont-care,equivalence,7879.68x1825.74,,,,,,,,,,,equivalent
 place-06-platform-views,place,7879.68x1825.74,11.561,0.864,0.00,-0.629,0.594,0.00,not routed,not routed,865885,52.5,sign-off reads the placed DEF
 eq-03-platform-views,equivalence,7879.68x1825.74,,,,,,,,,,,equivalent
+cts-01-builder-tree,cts,7879.68x1825.74,11.561,,,,,,not routed,not routed,,,builder's own tree: 0.81 ns of skew and SRAMs 1.1 to 2.0 ns early
+cts-02-unbalanced-taps,cts,7879.68x1825.74,11.561,,,,,,not routed,not routed,,,trunk without balance: taps 2.6 ns apart
+cts-03-shared-sram-branch,cts,7879.68x1825.74,11.561,1.574,0.00,0.100,1.124,0.00,not routed,not routed,910535,52.8,accumulator SRAMs 0.34 ns early at the fast corner
+cts-04-placement-estimates,groute,7879.68x1825.74,11.561,2.006,0.00,0.101,1.556,0.00,0 (11 edges into the adjustment),not routed,911542,52.8,taps 0.5 ns apart and SRAMs 0.78 ns early on global routes
+route-01-first-route,route,7879.68x1825.74,11.561,2.132,0.00,0.020,1.682,0.00,0 (11 edges into the adjustment),0,919335,52.9,hold 0.020 ns at the fast corner after extraction
+route-02-extraction-estimates,route,7879.68x1825.74,11.561,2.161,0.00,0.105,1.711,0.00,not recorded,0,917437,52.9,estimates follow the extraction rules
+route-03-signoff-electrical,route,7879.68x1825.74,11.561,2.173,0.00,0.126,1.723,0.00,0 (8 edges into the adjustment),0,914991,52.9,"sign-off slack, clocks and electrical pass: setup 2.028 ns, hold 0.100 ns"
