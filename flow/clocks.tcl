@@ -252,11 +252,12 @@ proc add_cell {name master x y} {
   return $inst
 }
 
-# Add a buffer that drives a new net of the same name.
+# Add a buffer that drives a new net named after it. The net takes a suffix,
+# because a Verilog netlist can't hold a cell and a net of one name.
 proc add_buffer {name master x y input} {
   set inst [add_cell $name $master $x $y]
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
@@ -315,7 +316,7 @@ proc refresh_routes {} {
 proc add_pad {name load x y} {
   set net [$load getNet]
   set inst [add_cell $name $::pad_buffer $x $y]
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   $load disconnect
   $load connect $output

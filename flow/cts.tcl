@@ -215,7 +215,7 @@ global_route -start_incremental
 # the registers behind each tap
 set tap_registers [dict create]
 foreach region $regions {
-  dict set tap_registers $region [lindex [clock_network [$block findNet clk_core_tap_$region]] 0]
+  dict set tap_registers $region [lindex [clock_network [[[$block findInst clk_core_tap_$region] findITerm X] getNet]] 0]
 }
 
 # Every tap is padded to one latency: that of the latest tap, or more where
