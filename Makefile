@@ -243,3 +243,43 @@ xcheck-selftest:
 	  if [ $$status -ne 1 ] || ! grep -q "rtl: out_valid FAIL" $(SCANSIM_DIR)/selftest/xcheck.log; then \
 	    echo "selftest: the reset check did not fail on out_valid"; exit 1; fi
 	@echo "selftest: the reset check failed on out_valid without its reset, as it must"
+
+# Sign-off
+#
+# make signoff rebuilds the level from a clean checkout to GDS, runs the
+# sign-off command on it, and then the project's own checks that the command
+# doesn't make: scan shift and the four-state reset check on the routed
+# netlist, the floorplan targets on the routed layout and the SRAM clock
+# advance of the routed tree.
+
+SIGNOFF_OUT := build/signoff/azores_mv
+
+.PHONY: signoff signoff-own check-sram-advance check-sram-advance-selftest
+
+signoff: gds
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@echo "signoff: whole run, log $(SIGNOFF_OUT).log"
+	@signoff run signoff/azores_mv.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" $(SIGNOFF_OUT).log; \
+	  echo "signoff: exit $$status"
+	@$(MAKE) --no-print-directory signoff-own
+	@grep -Eq "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_OUT).log || { echo "signoff: the verdict is neither PASS nor OPEN"; exit 1; }
+
+signoff-own: gds
+	@$(MAKE) --no-print-directory scan-sim SCANSIM_NETLIST=$(BUILD)/6_final.v
+	@$(MAKE) --no-print-directory xcheck SCANSIM_NETLIST=$(BUILD)/6_final.v
+	@$(CHECK_FLOORPLAN) --def $(BUILD)/6_final.def
+	@$(MAKE) --no-print-directory check-sram-advance
+
+check-sram-advance:
+	@python3 scripts/check_sram_advance.py $(BUILD)/reports/6_final_sram_advance.tsv
+
+# The check must fail when one SRAM's fast-corner advance drops below 0.4 ns.
+check-sram-advance-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@awk -F'\t' 'BEGIN {OFS = "\t"} NR == 2 {$$3 = "0.350"} {print}' \
+	  $(BUILD)/reports/6_final_sram_advance.tsv > $(BUILD)/selftest/sram_advance.tsv
+	@python3 scripts/check_sram_advance.py $(BUILD)/selftest/sram_advance.tsv > $(BUILD)/selftest/sram_advance.log 2>&1; \
+	  status=$$?; grep -E "FAIL" $(BUILD)/selftest/sram_advance.log; \
+	  if [ $$status -ne 1 ]; then echo "selftest: the advance check passed a late SRAM clock"; exit 1; fi
+	@echo "selftest: the SRAM advance check failed on a late SRAM clock, as it must"
