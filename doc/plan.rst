@@ -558,6 +558,117 @@ The integration notes give the feed points where the chip's TopMetal2 straps
 cross the block, and the block's share of the IR-drop limit (1.5% of each
 rail).
 
+Clock tree
+----------
+
+The ``clk_core`` tree follows the floorplan. A root buffer stands in the
+channel below the ``clk_core`` pin, and a trunk runs from it west and east
+along the middle of the central channel. The trunk has a stop in each bank
+column and one in each outer zone, and a repeater wherever a stretch of wire
+would pass 450 um. Its nets route on Metal4 and Metal5.
+
+Each stop feeds a tap buffer. The tree builder builds the trees below the 28
+clock gates first, and then the trees below the taps, which therefore allow
+for the gates' delay. It keeps at most 8 pins on a net and bounds skew at
+0.1 ns. Pad buffers between each stop and its tap then bring every tap to the
+latency of the latest one. The tree is judged on global routes, because the
+placement's wire estimate does not know that the trunk runs on the upper
+layers.
+
+Each SRAM has a branch of its own. The branch is a buffer in the first row in
+front of its clock pins, fed over a line of repeaters from the chain of pads
+of its tap. It leaves the chain at the point that clocks the SRAM about
+0.965 ns ahead of the registers of its unit at the slow corner. Because the
+branch's delay lies in cells, the advance at the fast corner is about 0.43 of
+its slow value, so the slow window of 0.9 to 1.0 ns narrows to about 0.93 to
+1.0 ns if the fast floor of 0.4 ns is to hold. ``make check-sram-advance``
+holds every SRAM to both bounds.
+
+``clk_reg`` gets the tree builder's own tree. Every clock net is checked for
+the fanout limit of 8 and for registers without a tree buffer. All clock cells
+are fixed in size and place before timing is repaired with a hold margin of
+0.1 ns. Before the tree is built, every port gets a buffer, and any SRAM
+output whose first load lies over 100 um from the pin has that load moved in
+front of the pin.
+
+.. list-table:: Routed and extracted (run ``route-03-signoff-electrical``)
+   :header-rows: 1
+
+   * - figure
+     - slow (1.08 V, 125 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk_core`` register latency
+     - 2.88 to 3.11 ns
+     - 1.27 to 1.39 ns
+   * - SRAM clock advance
+     - 0.948 to 0.975 ns
+     - 0.411 to 0.428 ns
+   * - ``clk_reg`` register latency
+     - 0.43 ns
+     - 0.19 ns
+   * - hold cells on SRAM input pins
+     - none after the tree, 44 on 34 pins after global route
+     -
+
+The kit has fast SRAM views at -55 C only, so those stand in at the fast
+corner of -40 C.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5, and Metal1 is left to the cells' pins and
+rails. The global router's capacity is reduced by 0.65 on Metal2, 0.5 on
+Metal3 and 0.15 on Metal4 and Metal5. After global routing, antennas are
+repaired with ``sg13g2_antennanp`` diodes at a 30% ratio margin, and the slew
+and capacitance limits (15% margin), setup and hold (0.15 ns margin) are
+repaired again on the global routes. The flow stops there if setup or hold
+fails. The detailed router runs on 8 threads. The rows are then filled with
+``sg13g2_fill`` cells alone, because the kit's decap cells break M1.b, and the
+stage fails if the router leaves any violation. ``make gds`` merges the routed
+DEF with the cells' and SRAMs' GDS in KLayout.
+
+The buses stay in the central channel, and the gaps between bank columns carry
+almost nothing:
+
+.. list-table:: Global route (run ``route-03-signoff-electrical``)
+   :header-rows: 1
+
+   * - region
+     - layer
+     - most nets across
+     - adjusted tracks
+     - use
+   * - central channel
+     - Metal3
+     - 519
+     - 657
+     - 79%
+   * - central channel
+     - Metal5
+     - 582
+     - 1117
+     - 52%
+   * - gaps between columns
+     - Metal2
+     - 0
+     - 28 to 29
+     - 0%
+   * - gaps between columns
+     - Metal4
+     - 2
+     - 70 to 71
+     - 2.8%
+   * - over the banks
+     - Metal5
+     - 24
+     - 1268
+     - 1.9%
+
+The global-route stage writes these tables to
+``build/flow/reports/5_groute_regions.txt``, the router's crowded gcells to
+``5_groute_congestion.rpt``, and OpenROAD's heat map of its own global route of
+the same placement to ``5_groute_congestion.png``.
+
 Scan
 ----
 
