@@ -5,7 +5,7 @@ Before design work started, the plan was reviewed against the requirements by
 reviewers who had no part in it and who saw only the requirements and the
 plan. Each finding below was shown with a failing case, and the plan was
 changed as its fix says. The last column names the testbench run or the flow
-run that covers it. A run that has not been made yet is marked as open.
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,9 @@ run that covers it. A run that has not been made yet is marked as open.
      - minor
      - SRAM clock branches 0.9 to 1.0 ns early at the slow corner (at least
        0.4 ns at the fast corner), and every bit-mask input tied high.
-     - clock-tree stage report (open: no clock tree yet)
+     - clock-tree stage report and ``make check-sram-advance`` (run
+       ``route-03-signoff-electrical``: 0.948 to 0.975 ns slow, 0.411 to
+       0.428 ns fast, no hold cell on SRAM pins after the tree)
    * - DR-7
      - A north-row bank's 64 return bits and an 80-wire write bus must change
        layer in a 40 um gap to reach Metal5 over the banks: 144 to 160 hops
@@ -78,7 +80,9 @@ run that covers it. A run that has not been made yet is marked as open.
      - The write bus, request bus and read returns run in the central channel
        on Metal3 and Metal5. Metal5 over the banks carries only through
        traffic.
-     - global route congestion map (open: not routed yet)
+     - global route regions report and congestion map (run
+       ``route-03-signoff-electrical``: channel Metal3 79%, Metal5 52%, gaps
+       under 3%)
    * - DR-8
      - The block's static drop is judged from ideal feed points and may use
        the whole 3%, while the chip's TopMetal2 drop adds to it.
@@ -86,7 +90,8 @@ run that covers it. A run that has not been made yet is marked as open.
      - The block gets 1.5% of each rail and the chip the rest, as the
        integration notes state, with feed points where the chip's TopMetal2
        straps cross the block.
-     - sign-off IR-drop figure (open: needs the routed layout)
+     - sign-off IR-drop figure at the feed points of the integration notes
+       (0.047% of each rail)
    * - DR-9
      - Two bank rows and a 550 um channel need 1.803 mm against a 1.8 mm
        core, and six columns with 40 um gaps need 4.907 mm against a 4.9 mm

@@ -196,4 +196,12 @@ on each net.
 The specification's limit of 3% static drop on each rail is shared between the
 levels, because their drops add. The block takes 1.5% (18 mV) from the feed
 points to any cell or macro pin, and the chip's grid takes the other 1.5% from
-its pads to the feed points.
+its pads to the feed points. At the workload's 39.1 mW the block's own drop
+measured 0.047% (0.57 mV) in the sign-off run on the routed layout of run
+``route-03-signoff-electrical``.
+
+The feed points are listed in ``signoff/azores_mv.feeds.toml``, which
+``signoff/feed_points.py`` writes from the routed DEF. Write it again after any
+change of the outline or the grid::
+
+   python3 signoff/feed_points.py build/flow/6_final.def signoff/azores_mv.feeds.toml

@@ -10,6 +10,10 @@ ports and registers do is specified in the Azores-MV interface specification.
 This plan gives the units, their pipelines and internal interfaces, the
 memories, clocks and resets, scan, and the floorplan with its power grid.
 
+The RTL is frozen at commit ``a6f4830``, and the outline in section Floorplan
+is derived from it. A later RTL change needs a reason from a report, a review
+or a failing test.
+
 The block is one flat level, ``azores_mv``. There is no hardened partition, so
 sign-off times the whole block in one flat run and no separate flat-timing
 step exists.
@@ -445,8 +449,7 @@ Floorplan
 The die is 7898.88 x 1840.86 um around a core of 7879.68 x 1825.74 um (4.3:1).
 The core sits 9.60 um (x) and 7.56 um (y) inside the die, so that it lies on
 the 0.48 um site grid and the 0.42 um track grid. The outline was derived from
-the synthesized cell area of ``synth-01-four-taps`` and is derived again at RTL
-freeze.
+the synthesized cell area of ``synth-01-four-taps``, the frozen RTL.
 
 Both SRAMs have every signal pin on the bottom edge of their LEF (Metal2,
 y = 0), and their supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are upright

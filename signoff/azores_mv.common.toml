@@ -105,3 +105,18 @@ workload = "test=workload"
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# No register of the map has a field above bit 24, so the top write-data
+# bits of the register port are read by nothing.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map has no field above bit 24, so these write-data bits are read by nothing"
+
+# The RTL reader flattens line_input's per-flow state arrays into one index
+# (chroma_phase[81]) where the netlist keeps both (chroma_phase[0][0]), so the
+# registers can't be paired by name. The flow's equivalence check proves the
+# placed netlist equal to the RTL with these registers included.
+[[retimed]]
+registers = ["u_line_input.*"]
+reason = "per-flow state arrays carry two indexes in the netlist and one in the RTL reader, so they pair by no name; the flow's own equivalence proof covers them"
