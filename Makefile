@@ -180,6 +180,12 @@ doc-picture: place
 	@convert $(BUILD)/reports/3_place.png -resize 50% -strip doc/images/placed.png
 	@echo "picture: doc/images/placed.png"
 
+# The routed picture for the documents, halved the same way
+doc-picture-routed: route
+	@mkdir -p doc/images
+	@convert $(BUILD)/reports/6_final.png -resize 50% -strip doc/images/routed.png
+	@echo "picture: doc/images/routed.png"
+
 # Stop early when a command that the build needs is missing
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do \
