@@ -1,8 +1,9 @@
 signoff-01-whole-run
 ====================
 
-The first whole sign-off run on the routed layout of
-``route-03-signoff-electrical``, in both modes (``func`` and ``shift``) at the
+The first whole sign-off run on the routed layout that ``make gds`` builds
+after ``route-03-signoff-electrical`` with the clock-tree nets renamed, in both
+modes (``func`` and ``shift``) at the
 slow, typical and fast corners, with parasitics extracted by the sign-off
 command. The layout was the one that ``make gds`` builds from commit
 ``1255573``. The pending list of that time still held a row for every layout
@@ -39,8 +40,8 @@ Three real findings, and what followed:
   compare points resting on 20,000 random cycles. The flow's own equivalence
   proof of the placed netlist covers those registers too.
 
-LVS was still running when this record was written. DRC ran the kit's main
-rules only (``extra_rules = false``); a first run with the extra rules on an
+LVS compared 513,582 instances, 51,738 nets and 188 ports with no open,
+short or port fault. DRC ran the kit's main rules only (``extra_rules = false``); a first run with the extra rules on an
 earlier routed layout had them running for over an hour and was stopped.
 
 .. list-table:: Main figures
@@ -49,13 +50,13 @@ earlier routed layout had them running for over an hour and was stopped.
    * - figure
      - value
    * - setup slack, func, slow (worst of all path groups)
-     - +2.028 ns (a reset recovery path); +2.162 ns on data setup
-   * - hold slack, func, fast
-     - +0.100 ns
+     - +2.106 ns (a reset recovery path); +2.192 ns on data setup
+   * - hold slack, func, slow / fast
+     - +0.347 ns / +0.085 ns
    * - shift mode setup / hold, worst corner
-     - +8.764 ns / +0.100 ns
+     - +8.764 ns / +0.085 ns
    * - clock latency / skew / port skew, slow
-     - 2.743 ns / 0.341 ns / 0.162 ns
+     - 3.123 ns / 0.259 ns / 0.123 ns
    * - clock slew at the typical corner
      - 60 ps
    * - placed cells, cell area, utilization
