@@ -67,3 +67,9 @@ earlier routed layout had them running for over an hour and was stopped.
      - 0, 5.35 m
    * - power on the workload, static drop
      - 39.1 mW, 0.047%
+
+``runs/signoff.csv`` holds the main figures that the sign-off command's
+record check compares against. It was written by
+``signoff run signoff/azores_mv.toml --only slack,clocks,placement,power,ir --record``
+on the same layout, after the feed points were written again; every item of
+that run passed.
