@@ -26,7 +26,7 @@ Ports
    * - ``rst_core_n``
      - in
      - async
-     - core reset, active low, asserted asynchronously
+     - core reset, active low, can be asserted asynchronously
    * - ``clk_reg``
      - in
      - 
@@ -34,7 +34,7 @@ Ports
    * - ``rst_reg_n``
      - in
      - async
-     - register-domain reset, active low, asserted asynchronously
+     - register-domain reset, active low, can be asserted asynchronously
    * - ``in_valid``
      - in
      - ``clk_core``
@@ -160,8 +160,8 @@ The block accepts one beat per cycle, two pixels a cycle, and lines can
 follow one another with no idle cycle, as long as three conditions hold:
 ``HSTEP`` is at least 2.0, lines are at least 96 beats long, and the last
 output pixel lies inside the line (P(95) + 256 <= 256 W, see Horizontal
-filter). ``in_ready`` then stays high except while a core reset holds it low
-and during at most 4 cycles after the reset ends. Outside these conditions the
+filter). ``in_ready`` then stays high except during a core reset (see
+Resets). Outside these conditions the
 filter needs more than one cycle for some beats, because it makes at most one
 output a cycle, and ``in_ready`` falls for those cycles. The results are the
 same.
@@ -207,10 +207,15 @@ The register port is a four-phase handshake on ``clk_reg``:
 
 The block takes a request when it sees ``reg_req`` high, ``reg_ack`` low and
 the core side idle. It takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` into a
-request register at that edge. The access itself is made in the core domain,
-so an access takes about 10 ``clk_reg`` cycles, depending on the two clocks.
-Register writes and reads take effect in the order in which they are
-acknowledged.
+request register at that edge and keeps them there until the core side has
+finished the access, whatever happens on the port meanwhile. The access itself
+is made in the core domain, so an access takes about 10 ``clk_reg`` cycles,
+depending on the two clocks. Register writes and reads take effect in the
+order in which they are acknowledged.
+
+Once ``reg_ack`` has risen, the access is complete. ``reg_ack`` and
+``reg_rdata`` then hold until ``reg_req`` falls, a core reset
+included, and the access is never made again.
 
 Register map
 ------------
@@ -261,7 +266,7 @@ to its default on a core reset. A register-domain reset changes none of them.
      - RW
      - 0x1
      - [0] ``ENABLE``, [2:1] ``FIELD``: 0 uses field 0 lines, 1 uses field 1
-       lines, 2 and 3 use both
+       lines, 2 and 3 use each field for a tile of its own
    * - 0x020 + f
      - ``VINC[f]``
      - RW
@@ -399,17 +404,30 @@ consults:
 - A burst with ``in_flow`` of 12 to 15 is taken and dropped whole, and sets
   ``BAD_FLOW``.
 - A burst of a flow whose ``FLOW_CTRL.ENABLE`` is 0 is taken and dropped.
-- A burst with ``in_sof`` starts a new frame of the flow. If the flow's last
-  complete tile is still waiting to be shown (see Tile buffers), the whole new
-  frame is dropped up to the next ``in_sof`` and ``FRAME_DROP`` is set.
-  Otherwise the phases, row counts and open rows restart at 0. If the previous
-  frame was still filling its tile, that tile is abandoned, never shown, and
-  ``FRAME_CUT`` is set.
+- A burst with ``in_sof`` starts a new frame of the flow. When
+  ``FLOW_CTRL.FIELD`` is 2 or 3, a burst whose ``in_field`` differs from the
+  field of the flow's current frame starts a new frame as well, once the flow
+  has seen its first ``in_sof``. The field of a frame is the ``in_field`` of
+  the burst that started it.
+- At a frame start, if the flow's last complete tile is still waiting to be
+  shown (see Tile buffers), the whole new frame is dropped up to the next
+  frame start and ``FRAME_DROP`` is set. Otherwise the phases, row counts and
+  open rows restart at 0. If the previous frame was still filling its tile,
+  that tile is abandoned, never shown, and ``FRAME_CUT`` is set.
 - A line is used when its frame is being filled, its tile is not yet complete
   and ``FLOW_CTRL.FIELD`` selects its ``in_field``. The ``in_sof`` of a line
   of an unselected field still starts the frame.
 - All other bursts (before the first ``in_sof``, in a dropped frame, after the
   tile is complete) are taken and dropped.
+
+An interlaced flow sends the lines of one field, then those of the other, with
+``in_sof`` on the first line of the frame only. With ``FIELD`` at 0 or 1 the
+tile is made from the lines of one field. With ``FIELD`` at 2 or 3 each field
+makes a complete tile from its own lines, counted from the field's first line,
+and the tiles of the two fields are shown in turn. For 576 active lines (288 a
+field), ``VINC`` = 0x00180030 fills the 54 luma and 27 chroma rows exactly with
+the 288 lines of each field. The tile of the first field is complete at its
+last line and is handed over while the second field fills the other buffer.
 
 A burst of more than ``LINE_BEATS`` beats sets ``LONG_LINE``, and its beats
 past ``LINE_BEATS`` are dropped. A burst of fewer beats sets ``SHORT_LINE``
@@ -464,32 +482,51 @@ The same flow may be shown at several positions.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a synchronizer
-in their own clock domain. Both clocks must run while a reset is asserted.
+Both resets can be asserted asynchronously, for any length of time, and both
+clocks must run while a reset is asserted. Each reset is caught at once and
+then passed through a two-flop synchronizer in every clock domain that it
+reaches, so that it takes effect, and ends, on clock edges of that domain. A
+pulse shorter than a clock cycle still gives a complete reset. The edge counts
+below grow by one when the reset port changes just before an edge.
 
 A core reset (``rst_core_n`` low):
 
-- holds ``in_ready`` and ``out_valid`` low from the first ``clk_core`` rising
-  edge after it is asserted until the core reset has been released for up to 4
-  cycles. A beat or word transferred at that first edge is lost with the rest
-  of the video state.
+- closes both stream ports first. ``in_ready`` and ``out_valid`` are low from
+  the second ``clk_core`` rising edge after ``rst_core_n`` falls. The logic
+  behind them enters reset one cycle later, at the third edge, so no beat or
+  word is transferred while it is in reset. Beats and words transferred before
+  the ports close are lost with the rest of the video state.
 - returns every register to its default, clears every ``TILE_VALID``, and
   drops every frame in progress. Each flow waits for its next ``in_sof``. The
   first mosaic frame after the reset starts with ``out_sof`` and shows the
   background at every position until each flow's first tile is shown.
-- leaves a register access in progress unacknowledged. ``reg_ack`` does not
-  rise while the core is in reset. The request is served after the reset ends,
-  against the default register values. An access whose ``reg_ack`` is already
-  high completes normally.
+- ends at the fifth ``clk_core`` rising edge after ``rst_core_n`` rises. The
+  logic leaves reset and ``in_ready`` rises at that edge, so the first beat
+  can be transferred at the sixth.
+- lets a register access that is not yet acknowledged finish in one of two
+  ways. If the core finished it before entering reset, ``reg_ack`` can still
+  rise for it, and a write is then undone by the reset. Otherwise the access
+  is made again after the reset ends, against the default register values,
+  and then acknowledged. ``reg_ack`` rises for no other access while the core
+  is in reset.
+- leaves an access whose ``reg_ack`` is already high complete. ``reg_ack`` and
+  ``reg_rdata`` hold until ``reg_req`` falls, and the access is not made
+  again, so its register keeps the default that the reset gave it.
 
 A register-domain reset (``rst_reg_n`` low):
 
-- lowers ``reg_ack`` and abandons the access in progress. An abandoned write
-  may still land in its register, and an abandoned read returns nothing.
+- lowers ``reg_ack`` at the third ``clk_reg`` rising edge after ``rst_reg_n``
+  falls and abandons the access in progress. The block finishes that access
+  in the core domain with the address and data that it took, so an abandoned
+  write lands in its own register with its own data, and an abandoned read
+  returns nothing.
 - changes no register and no video state.
-- after its release, the block takes the next request once the core side has
-  finished the abandoned access. A request that you raise in the first cycle
-  after the release is served normally.
+- ends at the fifth ``clk_reg`` rising edge after ``rst_reg_n`` rises. The
+  block then takes the next request once the core side has finished the
+  abandoned access. A request that you raise in the first cycle after the
+  reset ends is served normally. Keep ``reg_req`` low from the fall of
+  ``rst_reg_n`` to the end of the reset, because ``reg_ack`` can still rise
+  for the abandoned access in the first two cycles.
 
 Scan and test
 -------------

@@ -248,8 +248,9 @@ def is_coefficient(addr):
 # Flow frame state
 
 class Frame:
-    def __init__(self, index):
+    def __init__(self, index, field):
         self.index = index
+        self.field = field
         self.luma = RowAccumulator(LUMA_ROWS)
         self.chroma = RowAccumulator(CHROMA_ROWS)
 
@@ -392,12 +393,14 @@ class Model:
         if not ctrl & 1:
             return
 
-        # Start a frame
-        if sof:
-            frame = self.frames[flow]
+        # Start a frame at in_sof, and at each field change when both fields are used
+        frame = self.frames[flow]
+        both_fields = (ctrl >> 1) & 3 >= 2
+        field_start = both_fields and frame is not None and (field & 1) != frame.field
+        if sof or field_start:
             if frame is not None and not frame.complete:
                 self.status_bits |= FRAME_CUT
-            self.frames[flow] = Frame(self.frames_started[flow])
+            self.frames[flow] = Frame(self.frames_started[flow], field & 1)
             self.frames_started[flow] += 1
 
         # Decide whether the line is used
