@@ -107,9 +107,9 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Bound the reset inputs
-# rst_core_n and rst_reg_n are asserted asynchronously and released through reset synchronizers
-# in each domain that they reach, so they get a bound on their skew across the block instead of
-# a budget against a clock.
+# rst_core_n and rst_reg_n reach only the catching flops of the reset synchronizers in each
+# domain. Every other register is reset from a synchronizer flop on a clock edge, so the raw
+# resets get a bound on their skew across the block instead of a budget against a clock.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
-# Drop hold on the raw resets, because only the synchronizer outputs release any register.
+# Drop hold on the raw resets, because only the synchronizer outputs reset or release any register.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

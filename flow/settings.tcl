@@ -53,7 +53,7 @@ set scan_map {
 set scan_out_buffer sg13g2_buf_2
 set scan_strip 20.0
 set scan_en_fanout 8
-set sync_first_stages {meta stage1}
+set sync_first_stages {meta catch_stage1 sync_stage1}
 
 # placement
 set place_density 0.60

@@ -31,7 +31,6 @@ module azores_mv #(parameter int LUMA_TAPS = 4) (
   import azores_mv_pkg::*;
 
   logic        rst_n;
-  logic        link_sample;
   logic        link_rst_n;
 
   logic [8:0]  line_beats;
@@ -105,21 +104,15 @@ module azores_mv #(parameter int LUMA_TAPS = 4) (
   logic        rb_east_ack;
   logic [31:0] rb_east_rdata;
 
-  // Synchronize the core reset
+  // Synchronize the core reset. The stream ports close on the edge before the
+  // logic behind them enters reset, and open on the edge that it leaves it.
   reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
+    .close_n   (link_rst_n),
     .rst_out_n (rst_n)
   );
-
-  // Derive the link reset. This flop has no reset on purpose: it asserts the
-  // link reset on a clk_core edge, so both neighbours agree on the last beat.
-  always_ff @(posedge clk_core) begin
-    link_sample <= rst_n;
-  end
-
-  assign link_rst_n = link_sample | scan_mode;
 
   // West datapath
   line_input u_line_input (
@@ -333,6 +326,10 @@ module azores_mv #(parameter int LUMA_TAPS = 4) (
     .border_alpha (border_alpha),
     .alarm_alpha  (alarm_alpha)
   );
+
+  // Check that no transfer meets the logic in reset
+  assert property (@(posedge clk_core) disable iff (scan_mode) !rst_n |-> !in_ready && !out_valid)
+    else $error("azores_mv: a stream port is open while the core is in reset");
 
   // Scan chains are stitched after placement
   assign scan_out = '0;

@@ -60,6 +60,7 @@ module line_input (
   logic [4:0] chroma_row    [FLOWS];
   logic       frame_first   [FLOWS];
   logic       frame_buffer  [FLOWS];
+  logic       frame_field   [FLOWS];
 
   logic       in_burst;
   logic       burst_used;
@@ -74,6 +75,7 @@ module line_input (
   logic       flow_shown;
   logic       flow_buffer;
   logic       flow_first;
+  logic       flow_frame_field;
   logic [1:0] flow_field_select;
   logic [7:0] flow_luma_phase;
   logic [5:0] flow_luma_row;
@@ -82,6 +84,8 @@ module line_input (
   logic [8:0] flow_vinc_luma;
   logic [8:0] flow_vinc_chroma;
   logic       tile_waiting;
+  logic       field_start;
+  logic       frame_start;
   logic       new_frame;
   logic       skip_frame;
   logic       filling;
@@ -175,6 +179,7 @@ module line_input (
     flow_shown = 1'b0;
     flow_buffer = 1'b0;
     flow_first = 1'b0;
+    flow_frame_field = 1'b0;
     flow_field_select = '0;
     flow_luma_phase = '0;
     flow_luma_row = '0;
@@ -189,6 +194,7 @@ module line_input (
       flow_shown = flow_shown | (flow_hit[f] & shown_copy[f]);
       flow_buffer = flow_buffer | (flow_hit[f] & frame_buffer[f]);
       flow_first = flow_first | (flow_hit[f] & frame_first[f]);
+      flow_frame_field = flow_frame_field | (flow_hit[f] & frame_field[f]);
       flow_field_select = flow_field_select | ({2{flow_hit[f]}} & flow_field[f]);
       flow_luma_phase = flow_luma_phase | ({8{flow_hit[f]}} & luma_phase[f]);
       flow_luma_row = flow_luma_row | ({6{flow_hit[f]}} & luma_row[f]);
@@ -203,11 +209,16 @@ module line_input (
 
   assign tile_waiting = (flow_state == FRAME_DONE) & (flow_shown != flow_buffer);
 
-  assign new_frame = flow_enabled & head_beat.sof & ~tile_waiting;
+  // With both fields selected, each field starts a frame of its own
+  assign field_start = flow_field_select[1] & (flow_state != FRAME_WAIT) & (head_beat.field != flow_frame_field);
 
-  assign skip_frame = flow_enabled & head_beat.sof & tile_waiting;
+  assign frame_start = head_beat.sof | field_start;
 
-  assign filling = new_frame | (flow_enabled & ~head_beat.sof & (flow_state == FRAME_FILL));
+  assign new_frame = flow_enabled & frame_start & ~tile_waiting;
+
+  assign skip_frame = flow_enabled & frame_start & tile_waiting;
+
+  assign filling = new_frame | (flow_enabled & ~frame_start & (flow_state == FRAME_FILL));
 
   assign field_match = flow_field_select[1] | (flow_field_select[0] == head_beat.field);
 
@@ -296,6 +307,7 @@ module line_input (
         chroma_row[f] <= '0;
         frame_first[f] <= 1'b0;
         frame_buffer[f] <= 1'b0;
+        frame_field[f] <= 1'b0;
       end
     end else if (burst_start && (new_frame || line_used)) begin
       for (int f = 0; f < FLOWS; f++) begin
@@ -307,6 +319,15 @@ module line_input (
           luma_row[f] <= luma_row_next;
           chroma_phase[f] <= chroma_use ? chroma_end[7:0] : start_chroma_phase;
           chroma_row[f] <= chroma_row_next;
+          if (new_frame) begin
+            frame_field[f] <= head_beat.field;
+          end
+        end
+      end
+    end else if (burst_start && skip_frame) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        if (flow_hit[f]) begin
+          frame_field[f] <= head_beat.field;
         end
       end
     end

@@ -22,18 +22,25 @@ module reg_port (
   input  logic [31:0] rb_east_rdata
 );
 
-  // A stale acknowledge falls in clk_core within about 50 ns of the request
-  // falling, and the return synchronizer shows it for up to 60 ns more. Six
-  // clk_reg cycles after the reset release cover both with margin.
-  localparam logic [2:0] SETTLE_CYCLES = 3'd6;
+  // Clock cycles with the acknowledge low before the link serves again after
+  // a core reset. An acknowledge from before the reset can still be on its way
+  // through the synchronizer, and its tag would tell it apart anyway.
+  localparam logic [1:0] FLUSH_CYCLES = 2'd3;
+
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_WAIT,
+    PORT_ACKNOWLEDGE
+  } port_state_t;
 
   typedef enum logic [2:0] {
-    PORT_SETTLE,
-    PORT_IDLE,
-    PORT_REQUEST,
-    PORT_ACKNOWLEDGE,
-    PORT_RELEASE
-  } port_state_t;
+    LINK_FLUSH,
+    LINK_IDLE,
+    LINK_REQUEST,
+    LINK_CHECK,
+    LINK_STALE,
+    LINK_RELEASE
+  } link_state_t;
 
   typedef enum logic [1:0] {
     CORE_IDLE,
@@ -42,93 +49,68 @@ module reg_port (
   } core_state_t;
 
   logic        port_rst_n;
-  logic        core_seen_n;
-  logic        request_keep_n;
+  logic        core_run;
 
   port_state_t port_state;
-  logic [2:0]  settle_count;
+  logic        take;
+  logic        grant;
+
+  link_state_t link_state;
+  logic [1:0]  flush_count;
+  logic        request_pending;
   logic        request_level;
+  logic        request_tag;
   logic        request_we;
   logic [9:0]  request_addr;
   logic [31:0] request_wdata;
   logic        ack_seen;
+  logic        ack_tag;
 
   core_state_t core_state;
   logic        request_seen;
   logic        core_ack;
+  logic        core_tag;
   logic [31:0] core_rdata;
 
-  // Synchronize both resets into clk_reg
+  // Synchronize the register-domain reset
   reset_sync u_port_reset (
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n),
     .scan_mode (scan_mode),
+    .close_n   (),
     .rst_out_n (port_rst_n)
   );
 
+  // See the core reset in clk_reg, on clock edges
   reset_sync u_core_reset (
     .clk       (clk_reg),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
-    .rst_out_n (core_seen_n)
+    .close_n   (core_run),
+    .rst_out_n ()
   );
 
-  // Clear the request register only when both domains are in reset. A
-  // register-domain reset alone must leave it stable, because the core can
-  // still be sampling the abandoned request, and a core reset alone must keep
-  // the pending request for the access after the reset.
-  assign request_keep_n = port_rst_n | core_seen_n;
+  // Take a request only when the link has finished the last one
+  assign take = (port_state == PORT_IDLE) && reg_req && (link_state == LINK_IDLE) && core_run;
 
-  always_ff @(posedge clk_reg or negedge request_keep_n) begin
-    if (!request_keep_n) begin
-      request_we <= 1'b0;
-      request_addr <= '0;
-      request_wdata <= '0;
-    end else if ((port_state == PORT_IDLE) && reg_req && !ack_seen) begin
-      request_we <= reg_we;
-      request_addr <= reg_addr;
-      request_wdata <= reg_wdata;
-    end
-  end
+  assign grant = (link_state == LINK_CHECK) && (ack_tag == request_tag) && core_run;
 
-  // Bring the core acknowledge back, held clear during a core reset
-  sync_2ff u_ack_sync (
-    .clk   (clk_reg),
-    .rst_n (core_seen_n),
-    .d     (core_ack),
-    .q     (ack_seen)
-  );
-
-  // Run the four-phase handshake. After a register-domain reset the core can
-  // still raise a late acknowledge for the abandoned access, so no request is
-  // taken before the acknowledge has stayed low for SETTLE_CYCLES cycles.
+  // Processor side of the handshake. An acknowledged access stays
+  // acknowledged until reg_req falls, whatever the core does meanwhile.
   always_ff @(posedge clk_reg or negedge port_rst_n) begin
     if (!port_rst_n) begin
-      port_state <= PORT_SETTLE;
-      settle_count <= '0;
-      request_level <= 1'b0;
+      port_state <= PORT_IDLE;
       reg_ack <= 1'b0;
     end else begin
       case (port_state)
-        PORT_SETTLE: begin
-          if (ack_seen) begin
-            settle_count <= '0;
-          end else if (settle_count == SETTLE_CYCLES - 3'd1) begin
-            port_state <= PORT_IDLE;
-          end else begin
-            settle_count <= settle_count + 3'd1;
-          end
-        end
-
         PORT_IDLE: begin
-          if (reg_req && !ack_seen) begin
-            request_level <= 1'b1;
-            port_state <= PORT_REQUEST;
+          if (take) begin
+            port_state <= PORT_WAIT;
           end
         end
 
-        PORT_REQUEST: begin
-          if (ack_seen) begin
+        PORT_WAIT: begin
+          if (grant) begin
             reg_ack <= 1'b1;
             port_state <= PORT_ACKNOWLEDGE;
           end
@@ -136,20 +118,13 @@ module reg_port (
 
         PORT_ACKNOWLEDGE: begin
           if (!reg_req) begin
-            request_level <= 1'b0;
-            port_state <= PORT_RELEASE;
-          end
-        end
-
-        PORT_RELEASE: begin
-          if (!ack_seen) begin
             reg_ack <= 1'b0;
             port_state <= PORT_IDLE;
           end
         end
 
         default: begin
-          port_state <= PORT_SETTLE;
+          port_state <= PORT_IDLE;
         end
       endcase
     end
@@ -159,10 +134,97 @@ module reg_port (
   always_ff @(posedge clk_reg or negedge port_rst_n) begin
     if (!port_rst_n) begin
       reg_rdata <= '0;
-    end else if ((port_state == PORT_REQUEST) && ack_seen) begin
+    end else if ((port_state == PORT_WAIT) && (link_state == LINK_REQUEST) && ack_seen) begin
       reg_rdata <= core_rdata;
-    end else if (!core_seen_n && !reg_ack) begin
-      reg_rdata <= '0;
+    end
+  end
+
+  // Request register. It has no reset, so that neither reset can change the
+  // address or data while the core samples them.
+  always_ff @(posedge clk_reg) begin
+    if (take) begin
+      request_we <= reg_we;
+      request_addr <= reg_addr;
+      request_wdata <= reg_wdata;
+    end
+  end
+
+  // Bring the core acknowledge back
+  sync_2ff u_ack_sync (
+    .clk   (clk_reg),
+    .rst_n (1'b1),
+    .d     (core_ack),
+    .q     (ack_seen)
+  );
+
+  // Run the link to the core. A register-domain reset does not stop it, so an
+  // access that was taken always finishes. A core reset withdraws the request,
+  // and a request that was not yet acknowledged is raised again afterwards
+  // with a new tag.
+  always_ff @(posedge clk_reg) begin
+    if (!core_run) begin
+      link_state <= LINK_FLUSH;
+      flush_count <= '0;
+      request_level <= 1'b0;
+      // Forget the request only when both domains are in reset, as at power-up
+      if (!port_rst_n) begin
+        request_pending <= 1'b0;
+        request_tag <= 1'b0;
+      end
+    end else begin
+      case (link_state)
+        LINK_FLUSH: begin
+          if (ack_seen) begin
+            flush_count <= '0;
+          end else if (flush_count == FLUSH_CYCLES - 2'd1) begin
+            link_state <= LINK_IDLE;
+          end else begin
+            flush_count <= flush_count + 2'd1;
+          end
+        end
+
+        LINK_IDLE: begin
+          if (take || request_pending) begin
+            request_pending <= 1'b1;
+            request_level <= 1'b1;
+            request_tag <= ~request_tag;
+            link_state <= LINK_REQUEST;
+          end
+        end
+
+        LINK_REQUEST: begin
+          if (ack_seen) begin
+            ack_tag <= core_tag;
+            link_state <= LINK_CHECK;
+          end
+        end
+
+        LINK_CHECK: begin
+          if (ack_tag == request_tag) begin
+            request_pending <= 1'b0;
+            request_level <= 1'b0;
+            link_state <= LINK_RELEASE;
+          end else begin
+            link_state <= LINK_STALE;
+          end
+        end
+
+        LINK_STALE: begin
+          if (!ack_seen) begin
+            link_state <= LINK_REQUEST;
+          end
+        end
+
+        LINK_RELEASE: begin
+          if (!ack_seen) begin
+            link_state <= LINK_IDLE;
+          end
+        end
+
+        default: begin
+          link_state <= LINK_FLUSH;
+        end
+      endcase
     end
   end
 
@@ -174,13 +236,11 @@ module reg_port (
     .q     (request_seen)
   );
 
-  // Serve the request on the internal bus. An access whose request has
-  // fallen by the time the bank answers is not acknowledged.
+  // Serve the request on the internal bus
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       core_state <= CORE_IDLE;
       core_ack <= 1'b0;
-      core_rdata <= '0;
       rb_req <= 1'b0;
       rb_we <= 1'b0;
       rb_addr <= '0;
@@ -201,13 +261,8 @@ module reg_port (
 
         CORE_ACCESS: begin
           if (rb_west_ack || rb_east_ack) begin
-            core_rdata <= rb_west_ack ? rb_west_rdata : rb_east_rdata;
-            if (request_seen) begin
-              core_ack <= 1'b1;
-              core_state <= CORE_DONE;
-            end else begin
-              core_state <= CORE_IDLE;
-            end
+            core_ack <= 1'b1;
+            core_state <= CORE_DONE;
           end
         end
 
@@ -222,6 +277,18 @@ module reg_port (
           core_state <= CORE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Return tag and read data. They have no reset, so that a core reset
+  // cannot change them while clk_reg takes them behind the acknowledge.
+  always_ff @(posedge clk_core) begin
+    if ((core_state == CORE_IDLE) && request_seen) begin
+      core_tag <= request_tag;
+    end
+
+    if ((core_state == CORE_ACCESS) && (rb_west_ack || rb_east_ack)) begin
+      core_rdata <= rb_west_ack ? rb_west_rdata : rb_east_rdata;
     end
   end
 

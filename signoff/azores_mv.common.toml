@@ -63,12 +63,12 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
-# raw resets, released through two flops in every domain that they reach
+# raw resets, caught by two flops in every domain that they reach
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asserted asynchronously; rst_core_n is released by u_core_reset in clk_core and by u_reg_port.u_core_reset in clk_reg, rst_reg_n by u_reg_port.u_port_reset"
+reason = "asserted asynchronously; rst_core_n is caught by u_core_reset in clk_core and by u_reg_port.u_core_reset in clk_reg, rst_reg_n by u_reg_port.u_port_reset, and each catch is synchronized again so that the resets take effect on clock edges"
 
 # register-port handshake
 [[crossing]]
@@ -79,17 +79,17 @@ reason = "request level of the four-phase handshake, into clk_core through u_reg
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.core_ack"]
-reason = "acknowledge level back into clk_reg through u_reg_port.u_ack_sync, which the clk_reg copy of the core reset holds clear"
+reason = "acknowledge level back into clk_reg through u_reg_port.u_ack_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.request_we", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
-reason = "request register, loaded before request_level rises and stable while it is high; clk_core takes it when the synchronized request is seen"
+from = ["u_reg_port.request_we", "u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_port.request_tag"]
+reason = "request register and tag, loaded before request_level rises and stable while it is high; clk_core takes them when the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.core_rdata"]
-reason = "read data, stable while the core acknowledge is high; the holding register reg_rdata takes it when the synchronized acknowledge is seen"
+from = ["u_reg_port.core_rdata", "u_reg_port.core_tag"]
+reason = "read data and return tag, stable while the core acknowledge is high; reg_rdata and ack_tag take them when the synchronized acknowledge is seen"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
