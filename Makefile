@@ -173,6 +173,42 @@ $(STAMP)/equiv.$(EQ_KEY): $(STAMP)/place.$(PLACE_KEY)
 	  test $$status -eq 0 || { echo "equivalence: exit $$status, not proved"; exit 1; }
 	@touch $@
 
+# Timing ECO of the raised revision on the routed database, with its own
+# layout, GDS and equivalence proof of the netlist that it leaves
+ECO_DIR := build/eco/r90
+ECO_KEY := $(call content_key,flow/eco.tcl flow/settings.tcl flow/setup.tcl flow/clocks.tcl tools/tools.mk,$(GDS_KEY))
+ECO_EQ_KEY := $(call content_key,flow/eq_netlist.tcl $(EQ_JOB),$(ECO_KEY))
+
+.PHONY: eco eco-equiv
+
+eco: $(STAMP)/eco.$(ECO_KEY)
+eco-equiv: $(STAMP)/eco_equiv.$(ECO_EQ_KEY)
+
+$(STAMP)/eco.$(ECO_KEY): $(STAMP)/gds.$(GDS_KEY)
+	@rm -rf $(STAMP)/eco.* $(ECO_DIR)
+	@mkdir -p $(ECO_DIR)
+	@echo "eco: raised revision, log $(ECO_DIR)/eco.log"
+	@$(FLOW_ENV) FLOW_ECO_DIR=$(ECO_DIR) $(call PNR_RUN,flow/eco.tcl,$(ECO_DIR)/eco.log) > /dev/null 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -E "^eco:" $(ECO_DIR)/eco.log
+	@$(call GDS_RUN,$(ECO_DIR)/6_final.def,$(ECO_DIR)/6_final.gds) > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	@grep -E "^gds:" $(ECO_DIR)/gds.log
+	@touch $@
+
+$(STAMP)/eco_equiv.$(ECO_EQ_KEY): $(STAMP)/eco.$(ECO_KEY) $(STAMP)/synth.$(SYNTH_KEY)
+	@rm -rf $(STAMP)/eco_equiv.* $(ECO_DIR)/eq
+	@mkdir -p $(ECO_DIR)/eq/in
+	@echo "equivalence: ECO netlist without scan outputs, log $(ECO_DIR)/eq/check.log"
+	@$(FLOW_ENV) FLOW_EQ_DB=$(ECO_DIR)/6_final.odb FLOW_EQ_DIR=$(ECO_DIR)/eq \
+	  $(call PNR_RUN,flow/eq_netlist.tcl,$(ECO_DIR)/eq/netlist.log) > /dev/null 2>&1 || { tail -20 $(ECO_DIR)/eq/netlist.log; exit 1; }
+	@$(call EQ_REF_RUN,$(ECO_DIR)/eq/in/ref.v) > $(ECO_DIR)/eq/ref.log 2>&1 || { tail -20 $(ECO_DIR)/eq/ref.log; exit 1; }
+	@cp -r $(BUILD)/synth/stages $(ECO_DIR)/eq/in/stages
+	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBS@|$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIB_FILES),'$(lib)')))|" \
+	  $(EQ_JOB) > $(ECO_DIR)/eq/job.yaml
+	@cd "$$(realpath $(ECO_DIR)/eq)" && $(call EQ_RUN,job.yaml) > check.log 2>&1; status=$$?; tail -5 check.log; \
+	  test $$status -eq 0 || { echo "equivalence: exit $$status, not proved"; exit 1; }
+	@touch $@
+
 # The README's picture of the placed design: drawn at 2400 pixels, where the
 # cells still show, then halved (needs ImageMagick)
 doc-picture: place
@@ -259,17 +295,28 @@ xcheck-selftest:
 # advance of the routed tree.
 
 SIGNOFF_OUT := build/signoff/azores_mv
+SIGNOFF_R90_OUT := build/signoff/azores_mv_r90
 
-.PHONY: signoff signoff-own check-sram-advance check-sram-advance-selftest
+.PHONY: signoff signoff-base signoff-r90 signoff-own check-sram-advance check-sram-advance-selftest
 
-signoff: gds
+signoff: signoff-base signoff-r90
+	@$(MAKE) --no-print-directory signoff-own
+	@grep -Eq "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_OUT).log || { echo "signoff: the base verdict is neither PASS nor OPEN"; exit 1; }
+	@grep -Eq "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_R90_OUT).log || { echo "signoff: the raised verdict is neither PASS nor OPEN"; exit 1; }
+
+signoff-base: gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@echo "signoff: whole run, log $(SIGNOFF_OUT).log"
+	@echo "signoff: whole run of the base revision, log $(SIGNOFF_OUT).log"
 	@signoff run signoff/azores_mv.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" $(SIGNOFF_OUT).log; \
 	  echo "signoff: exit $$status"
-	@$(MAKE) --no-print-directory signoff-own
-	@grep -Eq "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_OUT).log || { echo "signoff: the verdict is neither PASS nor OPEN"; exit 1; }
+
+signoff-r90: eco eco-equiv
+	@mkdir -p $(dir $(SIGNOFF_R90_OUT))
+	@echo "signoff: whole run of the raised revision, log $(SIGNOFF_R90_OUT).log"
+	@signoff run signoff/azores_mv_r90.toml --out $(SIGNOFF_R90_OUT) > $(SIGNOFF_R90_OUT).log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" $(SIGNOFF_R90_OUT).log; \
+	  echo "signoff: exit $$status"
 
 signoff-own: gds
 	@$(MAKE) --no-print-directory scan-sim SCANSIM_NETLIST=$(BUILD)/6_final.v

@@ -2,7 +2,16 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-read_db $build_dir/3_place.odb
+# the placed database by default, or the one that the caller names
+set eq_db $build_dir/3_place.odb
+if {[info exists ::env(FLOW_EQ_DB)]} {
+  set eq_db $::env(FLOW_EQ_DB)
+}
+set eq_dir $build_dir/eq
+if {[info exists ::env(FLOW_EQ_DIR)]} {
+  set eq_dir $::env(FLOW_EQ_DIR)
+}
+read_db $eq_db
 set block [ord::get_db_block]
 
 # Drop the scan outputs, which the RTL leaves unused, as the reference does.
@@ -11,4 +20,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog $build_dir/eq/in/net.v
+write_verilog $eq_dir/in/net.v
