@@ -4,7 +4,8 @@ Azores-MV design review
 Before design work started, the plan was reviewed against the requirements by
 reviewers who had no part in it and who saw only the requirements and the
 plan. Each finding below was shown with a failing case, and the plan was
-changed as its fix says. The last column names the testbench run or the flow
+changed as its fix says. DR-10 to DR-13 come from a second review of the plan
+after the first layout. The last column names the testbench run or the flow
 run that covers it.
 
 .. list-table::
@@ -100,3 +101,51 @@ run that covers it.
      - The outline is derived from the macro sizes with their halos and the
        measured cell area.
      - floorplan check in CI (``scripts/check_floorplan.py``)
+   * - DR-10
+     - An interlaced flow sends its 288 lines of field 0 and then 288 of
+       field 1, with ``in_sof`` on the first line only, and ``FLOW_CTRL``
+       selects both fields. Lines are counted from ``in_sof``, so the first
+       field fills rows 0 to 26, the second rows 27 to 53, and the thumbnail
+       shows the scene twice at half height.
+     - serious
+     - With both fields selected, a change of ``in_field`` starts a new frame,
+       so each field makes a tile of its own from its own lines. The rule,
+       the line counts and ``VINC`` for 576 lines are in the interface
+       specification, section Frames and lines, and in the reference model.
+     - bench run ``+test=fields``
+   * - DR-11
+     - ``rst_reg_n`` falls just before the ``clk_core`` edge at which the core
+       samples the request register. If that register is cleared by the
+       reset, the core takes a mixture of old and cleared address and data
+       bits and writes another register.
+     - serious
+     - The request register has no reset and is loaded only when the link to
+       the core is idle. The link is not reset by ``rst_reg_n``, so an access
+       that was taken always finishes with its own address and data.
+     - bench run ``+test=register_reset`` (reset at every sixteenth of a
+       ``clk_reg`` cycle across the access)
+   * - DR-12
+     - A write is acknowledged and ``reg_req`` is still high when
+       ``rst_core_n`` pulses. The core comes out of reset, sees the request
+       still high and makes the write again, so the register does not hold
+       its default after the reset.
+     - serious
+     - The link withdraws the request as soon as it takes the acknowledge,
+       and ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls. A core
+       reset only raises again a request that was not yet acknowledged, with
+       a new tag, and an acknowledge with the old tag is ignored.
+     - bench run ``+test=core_reset``
+   * - DR-13
+     - ``rst_core_n`` falls between two edges while ``in_valid`` and
+       ``in_ready`` are high. The logic behind the port enters reset at once,
+       but ``in_ready`` falls only at the next edge, so a beat is accepted
+       while that logic is in reset, and ``out_valid`` can go metastable
+       because the flops that feed it are cleared between edges.
+     - serious
+     - Both resets are synchronized on assertion as well as on release. The
+       ports close at the second edge and the logic behind them enters reset
+       one cycle later, from a flop, so the timing of the reset is checked
+       like any other path. An assertion checks that both ports are closed
+       while the core is in reset.
+     - bench run ``+test=core_reset`` and the assertion in ``azores_mv``;
+       recovery and removal in sign-off timing

@@ -285,20 +285,37 @@ Clocks and resets
      - same
      - ``shift`` mode only
 
-Each reset passes a ``reset_sync`` in its own domain. The flops that drive
-``in_ready`` and ``out_valid``, and the skid-buffer registers behind them, are
-cleared by a link reset: a flop that samples the synchronized core reset, so
-that the reset reaches the link on a ``clk_core`` edge. ``scan_mode`` holds
-every internal asynchronous reset inactive.
+Each reset passes a ``reset_sync`` in every domain that it reaches. Two flops
+with an asynchronous clear catch the reset, however short, and release it on
+the second edge. Two plain flops then synchronize the caught reset again, so
+that it also takes effect on a clock edge, and a last flop delays it by one
+cycle. The synchronized reset (``close_n``) clears the flops that drive
+``in_ready`` and ``out_valid`` and the skid buffers behind them, and the
+delayed one (``rst_n``) clears everything else. The stream ports therefore
+close one cycle before the logic behind them enters reset and open on the edge
+at which it leaves reset. Both resets reach every register from a flop, so
+recovery and removal are timed like any other path, and no register can see
+its neighbours change between two edges. An assertion in the top checks that
+``in_ready`` and ``out_valid`` are low in every cycle in which ``rst_n`` is
+low. ``scan_mode`` bypasses every ``reset_sync``.
 
-The ``clk_reg`` half of ``reg_port`` holds the request register, the
-read-data holding register and the handshake state. The request level crosses
-to ``clk_core`` through a ``sync_2ff``, and the core's acknowledge level
-crosses back through another. The core holds the read data stable while its
-acknowledge is high, so the holding register takes it as qualified data.
-``rst_core_n`` is also brought into ``clk_reg``: asserted asynchronously and
-released through two flops, it holds the acknowledge synchronizer cleared, so
-``reg_ack`` cannot rise during a core reset.
+``reg_port`` has three parts. The processor side (``port_state``, ``reg_ack``
+and ``reg_rdata``) is reset by the register-domain reset. The link to the core
+(``link_state``, the request level, its tag and the request register) is not,
+so an access that was taken always finishes in the core. Its request register
+has no reset at all. The link sees the core reset through its own
+``reset_sync`` in ``clk_reg``, as a level that changes on ``clk_reg`` edges.
+While the core is in reset, it withdraws the request and waits until the
+returned acknowledge has stayed low for three cycles. It then raises a request
+that was not yet acknowledged again, with its one-bit tag inverted. The core
+returns the tag of the request that it served with its acknowledge, and the
+link takes an acknowledge only when that tag matches, so an acknowledge from
+before a core reset can never complete a later request. The core side
+(``core_state``) serves each request exactly once and holds its return data
+and tag, which have no reset, until it serves the next. The request level
+crosses to ``clk_core`` and the acknowledge level back through a ``sync_2ff``
+each. The request register, the tag and the return data are taken only while
+the synchronized level that qualifies them is high.
 
 Memories
 --------
@@ -351,7 +368,7 @@ Reference model
 
 The reference model in ``model/azores_mv_model.py`` computes every tile and mosaic word bit-exactly from the rules of the Azores-MV interface specification. It is plain Python 3.11 with the standard library only, and the testbench builds its expected data with it. The model knows no cycles, so it never drops a frame because a tile is still waiting to be shown. It fills every frame and records every tile that completes. A frame that the block drops is one whose tile never appears. The testbench therefore accepts a shown tile when it equals one of the model's tiles of that flow, in non-decreasing frame order.
 
-The model also settles a few points that the specification leaves open. ``LINE_BEATS`` = 0 counts as 1 in the length checks as well as in the filter. The alarm and border overlays also apply to positions that show the background. The frame index counts the ``in_sof`` bursts that start a frame, from construction on and across core resets. ``SHOWN_BUFFER`` reads 0 after a reset and flips at each hand-over. The model's ``FRAME_CUT``, ``LONG_LINE`` and ``SHORT_LINE`` match the block only while the block drops no frame, because the block neither checks the lines of a dropped frame nor cuts it.
+The model also settles a few points that the specification leaves open. ``LINE_BEATS`` = 0 counts as 1 in the length checks as well as in the filter. The alarm and border overlays also apply to positions that show the background. The frame index counts the bursts that start a frame (an ``in_sof``, or a field change while both fields are used), from construction on and across core resets. ``SHOWN_BUFFER`` reads 0 after a reset and flips at each hand-over. The model's ``FRAME_CUT``, ``LONG_LINE`` and ``SHORT_LINE`` match the block only while the block drops no frame, because the block neither checks the lines of a dropped frame nor cuts it.
 
 ``python3 model/check_model.py`` runs the model's self-check: twelve hand-worked cases (register map, flat grey, linear ramp, row split, rounding and saturation, edge clamps, short and long lines, chroma interleave, overlay blend, odd border width, frames). It prints one line for each case and exits with 1 on any mismatch.
 
