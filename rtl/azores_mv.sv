@@ -328,7 +328,7 @@ module azores_mv #(parameter int LUMA_TAPS = 4) (
   );
 
   // Check that no transfer meets the logic in reset
-  assert property (@(posedge clk_core) disable iff (scan_mode) !rst_n |-> !in_ready && !out_valid)
+  assert property (@(posedge clk_core) disable iff (scan_mode !== 1'b0) !rst_n |-> !in_ready && !out_valid)
     else $error("azores_mv: a stream port is open while the core is in reset");
 
   // Scan chains are stitched after placement

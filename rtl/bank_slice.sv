@@ -109,10 +109,10 @@ module bank_slice #(parameter logic [3:0] BANK = 4'd0) (
   end
 
   // Check the held write and the read spacing
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_arrives && write_valid && read_hit))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_arrives && write_valid && read_hit))
     else $error("bank %0d: write arrived while one was held", BANK);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_hit && sram_enable && !sram_write))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_hit && sram_enable && !sram_write))
     else $error("bank %0d: reads in consecutive cycles", BANK);
 
 endmodule

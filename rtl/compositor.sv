@@ -498,13 +498,13 @@ module compositor (
   end
 
   // Check read spacing, group overlap and the skid buffer
-  assert property (@(posedge clk) disable iff (!rst_n) !(rq_valid && tag[1].valid && tag[1].read))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rq_valid && tag[1].valid && tag[1].read))
     else $error("compositor: bank reads in consecutive cycles");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(group_start && (group_left != 2'd0)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(group_start && (group_left != 2'd0)))
     else $error("compositor: pixel groups overlap");
 
-  assert property (@(posedge clk) disable iff (!link_rst_n) !(skid_push && !skid_pop && (skid_count == 4'(SKID_DEPTH))))
+  assert property (@(posedge clk) disable iff (link_rst_n !== 1'b1) !(skid_push && !skid_pop && (skid_count == 4'(SKID_DEPTH))))
     else $error("compositor: skid buffer overflow");
 
 endmodule

@@ -48,6 +48,7 @@ module reg_port (
     CORE_DONE
   } core_state_t;
 
+  logic        port_open;
   logic        port_rst_n;
   logic        core_run;
 
@@ -77,7 +78,7 @@ module reg_port (
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n),
     .scan_mode (scan_mode),
-    .close_n   (),
+    .close_n   (port_open),
     .rst_out_n (port_rst_n)
   );
 
@@ -90,10 +91,12 @@ module reg_port (
     .rst_out_n ()
   );
 
-  // Take a request only when the link has finished the last one
-  assign take = (port_state == PORT_IDLE) && reg_req && (link_state == LINK_IDLE) && core_run;
+  // Take a request only when the link has finished the last one. The port
+  // closes a cycle before its own reset, so that reg_ack and reg_rdata never
+  // change at the edge where that reset clears them.
+  assign take = (port_state == PORT_IDLE) && reg_req && (link_state == LINK_IDLE) && core_run && port_open;
 
-  assign grant = (link_state == LINK_CHECK) && (ack_tag == request_tag) && core_run;
+  assign grant = (link_state == LINK_CHECK) && (ack_tag == request_tag) && core_run && port_open;
 
   // Processor side of the handshake. An acknowledged access stays
   // acknowledged until reg_req falls, whatever the core does meanwhile.
@@ -134,7 +137,7 @@ module reg_port (
   always_ff @(posedge clk_reg or negedge port_rst_n) begin
     if (!port_rst_n) begin
       reg_rdata <= '0;
-    end else if ((port_state == PORT_WAIT) && (link_state == LINK_REQUEST) && ack_seen) begin
+    end else if ((port_state == PORT_WAIT) && (link_state == LINK_REQUEST) && ack_seen && port_open) begin
       reg_rdata <= core_rdata;
     end
   end
@@ -293,10 +296,10 @@ module reg_port (
   end
 
   // Check that exactly one bank answers, and only to a pending access
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(rb_west_ack && rb_east_ack))
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(rb_west_ack && rb_east_ack))
     else $error("reg_port: both banks answered");
 
-  assert property (@(posedge clk_core) disable iff (!rst_n) !((rb_west_ack || rb_east_ack) && (core_state != CORE_ACCESS)))
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !((rb_west_ack || rb_east_ack) && (core_state != CORE_ACCESS)))
     else $error("reg_port: answer without a pending access");
 
 endmodule

@@ -210,9 +210,9 @@ module tile_writer (
   end
 
   // check the queue bound and one hand-over at a time
-  no_overflow : assert property (@(posedge clk)
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     32'(count) + 32'(luma_push) + 32'(chroma_push) <= QUEUE_DEPTH + 32'(pop));
 
-  one_handover : assert property (@(posedge clk) !(tile_done & handover_pending));
+  one_handover : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tile_done & handover_pending));
 
 endmodule

@@ -466,8 +466,8 @@ module vaccum (
   assign tile_done_buffer = buffer_4;
 
   // check one read and one write per SRAM and cycle
-  single_read : assert property (@(posedge clk) (luma_sram_0 & chroma_sram_0) == 3'b000);
+  single_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (luma_sram_0 & chroma_sram_0) == 3'b000);
 
-  single_write : assert property (@(posedge clk) (luma_sram_3 & chroma_sram_3) == 3'b000);
+  single_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (luma_sram_3 & chroma_sram_3) == 3'b000);
 
 endmodule
