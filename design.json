@@ -58,7 +58,8 @@
       "+test=backpressure",
       "+test=register_map",
       "+test=handover",
-      "+test=overlays"
+      "+test=overlays",
+      "+test=fields"
     ],
     "data": [
       "tests/cases"

@@ -20,6 +20,9 @@ module azores_mv_tb;
   localparam int REG_TIMEOUT = 2000;
   localparam real REG_PERIOD = 20.0;
 
+  // A reset port that changes within this share of a cycle before an edge may be seen one edge later
+  localparam real EDGE_MARGIN = 0.05;
+
   // Script codes, one 128-bit entry each: code [127:120], a [119:96], b [95:64], c [63:32], d [31:0]
   localparam int OP_END = 0;
   localparam int OP_NOTE = 1;
@@ -38,6 +41,7 @@ module azores_mv_tb;
   localparam int OP_MEASURE = 14;
   localparam int OP_SCAN_MODE = 15;
   localparam int OP_TEST_RESET = 16;
+  localparam int OP_RESET_ACKED = 17;
 
   // Burst list entries: kind [95:92], flow [91:88], sof, field, eol, ragged [87:84], pattern [83:80],
   // idle cycles before [79:64], beats [47:32], seed [31:0]
@@ -144,10 +148,40 @@ module azores_mv_tb;
   longint  watchdog_cycles = 3000000;
   string   note_text = "";
 
+  // Reset state seen at the ports, from the fall of a reset to the edge that ends it
+  bit      core_resetting = 1'b0;
+  realtime core_fall_time = 0;
+  realtime core_rise_time = 0;
+  int      core_fall_edges = 0;
+  int      core_rise_edges = -1;
+  int      core_close_edge = 2;
+  int      core_open_edge = 5;
+  longint  beats_before_close = 0;
+  longint  words_before_close = 0;
+  bit      reg_resetting = 1'b0;
+  realtime reg_fall_time = 0;
+  realtime reg_rise_time = 0;
+  int      reg_fall_edges = 0;
+  int      reg_rise_edges = -1;
+  int      reg_close_edge = 3;
+  int      reg_open_edge = 5;
+  realtime reg_end_time = 0;
+  bit      reg_end_pending = 1'b0;
+
+  // Register accesses that meet a core reset
+  realtime request_time = 0;
+  bit      request_seen = 1'b0;
+  bit      ack_rose_in_core_reset = 1'b0;
+  bit      ack_watch = 1'b0;
+  bit      watch_read = 1'b0;
+  logic [31:0] watched_rdata = '0;
+  int      undone_address = -1;
+
   // Statistics
   longint  core_cycles = 0;
   longint  valid_cycles = 0;
   longint  beats_in = 0;
+  longint  beats_lost = 0;
   longint  bursts_sent = 0;
   longint  words_out = 0;
   longint  output_gaps = 0;
@@ -159,6 +193,7 @@ module azores_mv_tb;
   int      core_resets = 0;
   int      reg_resets = 0;
   int      test_resets = 0;
+  int      first_accesses = 0;
   int      tiles_shown = 0;
 
   // Report an error, and stop once there are too many
@@ -338,6 +373,14 @@ module azores_mv_tb;
     end
   endfunction
 
+  // Offer a beat again that a core reset took before the ports closed. The beats of a burst that meet the
+  // reset are all lost, so the burst starts again from its first beat.
+  function automatic void lose_beat();
+    beats_in++;
+    beats_lost++;
+    drive_offer = 1'b0;
+  endfunction
+
   // Drop the rest of the running segment and start the next one at once
   function automatic void abandon_segment();
     while (entry_kind(drive_entry) == ENTRY_BURST)
@@ -392,8 +435,12 @@ module azores_mv_tb;
   task automatic run_video_driver();
     forever begin
       @(posedge clk_core);
-      if (in_valid === 1'b1 && in_ready === 1'b1)
-        take_beat();
+      if (in_valid === 1'b1 && in_ready === 1'b1) begin
+        if (core_resetting)
+          lose_beat();
+        else
+          take_beat();
+      end
       if (drive_abandon)
         abandon_segment();
       @(negedge clk_core);
@@ -698,14 +745,8 @@ module azores_mv_tb;
 
   // Link monitors
 
-  int          reset_edges = 0;
-  bit          reset_pulse = 1'b0;
-  bit          first_reset_edge = 1'b0;
-  int          release_edges = -1;
-  bit          ready_seen = 1'b0;
   bit          out_stalled = 1'b0;
   logic [33:0] out_held;
-  bit          word_checked = 1'b0;
 
   always @(posedge clk_core) begin
     if (monitors_on) begin
@@ -715,35 +756,8 @@ module azores_mv_tb;
         finish_run();
       end
 
-      if ($isunknown({in_ready, out_valid}))
+      if (!core_resetting && $isunknown({in_ready, out_valid}))
         fail($sformatf("in_ready %b or out_valid %b unknown after reset", in_ready, out_valid));
-
-      // Link flops held low from the first edge of a core reset
-      if (reset_edges >= 1 && (in_ready !== 1'b0 || out_valid !== 1'b0))
-        fail($sformatf("in_ready %b, out_valid %b during core reset, %0d edges after it was asserted",
-                       in_ready, out_valid, reset_edges));
-      first_reset_edge = reset_pulse;
-      if (core_in_reset || reset_pulse) begin
-        reset_pulse = 1'b0;
-        reset_edges++;
-        release_edges = 0;
-        ready_seen = 1'b0;
-        out_stalled = 1'b0;
-      end else begin
-        reset_edges = 0;
-      end
-
-      // Input link open again within 4 cycles of the release
-      if (!core_in_reset && release_edges >= 0) begin
-        release_edges++;
-        if (in_ready === 1'b1)
-          ready_seen = 1'b1;
-        if (release_edges == 5) begin
-          if (!ready_seen)
-            fail("in_ready did not rise within 4 clk_core cycles of the core reset release");
-          release_edges = -1;
-        end
-      end
 
       // Input rate
       if (in_valid)
@@ -752,24 +766,24 @@ module azores_mv_tb;
         ready_stalls++;
       if (out_valid === 1'b1 && out_ready === 1'b1)
         out_transfers++;
-      if (measure && !core_in_reset && release_edges < 0 && in_valid && !in_ready)
+      if (measure && !core_resetting && in_valid && !in_ready)
         fail("in_ready low at full rate with HSTEP of 2.0 or more");
 
       // Output word held while stalled
-      if (out_stalled && !core_in_reset) begin
+      if (out_stalled && !core_resetting) begin
         if (out_valid !== 1'b1 || {out_sof, out_eol, out_data} !== out_held)
           fail($sformatf("output word changed while out_ready was low: %b %08h became valid %b, %b %08h",
                          out_held[33:32], out_held[31:0], out_valid, {out_sof, out_eol}, out_data));
       end
-      out_stalled = out_valid === 1'b1 && out_ready === 1'b0;
+      out_stalled = !core_resetting && out_valid === 1'b1 && out_ready === 1'b0;
       out_held = {out_sof, out_eol, out_data};
 
-      // Output words
-      if (!core_in_reset && !first_reset_edge && out_valid === 1'b1 && out_ready === 1'b1) begin
+      // Output words. Words taken while a core reset is under way are lost with the video state.
+      if (!core_resetting && out_valid === 1'b1 && out_ready === 1'b1) begin
         if ($isunknown({out_sof, out_eol, out_data}))
           fail($sformatf("unknown output word %b %08h", {out_sof, out_eol}, out_data));
         check_word(out_data, out_sof, out_eol);
-      end else if (!core_in_reset && !first_reset_edge && frame_active && out_valid !== 1'b1) begin
+      end else if (!core_resetting && frame_active && out_valid !== 1'b1) begin
         output_gaps++;
         if (output_gaps <= 3)
           fail($sformatf("out_valid low in mid-stream, word %0d of frame %0d", word_index, frames_done));
@@ -784,19 +798,148 @@ module azores_mv_tb;
   end
 
   always @(out_data or out_sof or out_eol) begin
-    if (monitors_on && !core_in_reset && !reset_pulse && $realtime != core_edge_time)
+    if (monitors_on && !core_in_reset && !core_resetting && $realtime != core_edge_time)
       fail("out_data, out_sof or out_eol changed between clk_core edges");
   end
+
+  // Reset timing at the ports
+
+  function automatic bit just_before_edge(realtime last_edge, real period);
+    return $realtime == last_edge || last_edge + period - $realtime < EDGE_MARGIN * period;
+  endfunction
+
+  function automatic string ordinal(int n);
+    case (n)
+      1: return "first";
+      2: return "second";
+      3: return "third";
+      4: return "fourth";
+      5: return "fifth";
+      6: return "sixth";
+      default: return $sformatf("%0dth", n);
+    endcase
+  endfunction
+
+  always @(negedge rst_core_n) begin
+    if (!scan_mode) begin
+      core_resetting = 1'b1;
+      core_fall_time = $realtime;
+      core_fall_edges = 0;
+      core_rise_edges = -1;
+      core_close_edge = just_before_edge(core_edge_time, core_period) ? 3 : 2;
+      beats_before_close = 0;
+      words_before_close = 0;
+    end
+  end
+
+  always @(posedge rst_core_n) begin
+    if (!scan_mode && core_resetting) begin
+      core_rise_time = $realtime;
+      core_rise_edges = 0;
+      core_open_edge = just_before_edge(core_edge_time, core_period) ? 6 : 5;
+    end
+  end
+
+  // Count the clk_core edges of a core reset. The ports are sampled just after each edge, transfers just before.
+  always @(posedge clk_core) begin
+    realtime edge_time;
+    bit      beat_taken;
+    bit      word_taken;
+    edge_time = $realtime;
+    beat_taken = in_valid === 1'b1 && in_ready === 1'b1;
+    word_taken = out_valid === 1'b1 && out_ready === 1'b1;
+    #0.001;
+    if (core_resetting && edge_time >= core_fall_time) begin
+      core_fall_edges++;
+      if (core_rise_edges >= 0 && edge_time >= core_rise_time)
+        core_rise_edges++;
+
+      // Transfers only before the ports close
+      if (core_fall_edges <= core_close_edge) begin
+        beats_before_close += longint'(beat_taken);
+        words_before_close += longint'(word_taken);
+      end else if (monitors_on && (beat_taken || word_taken)) begin
+        fail($sformatf("%0s transferred at the %0s clk_core edge after rst_core_n fell, while the stream ports must be closed",
+                       beat_taken ? "a beat was" : "a word was", ordinal(core_fall_edges)));
+      end
+
+      // Ports closed until the logic leaves reset
+      if (monitors_on && core_fall_edges >= core_close_edge && core_rise_edges < 5 &&
+          (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
+        if (core_rise_edges < 0)
+          fail($sformatf("in_ready %b, out_valid %b after the %0s clk_core edge since rst_core_n fell, expected low from the %0s",
+                         in_ready, out_valid, ordinal(core_fall_edges), ordinal(core_close_edge)));
+        else
+          fail($sformatf("in_ready %b, out_valid %b after the %0s clk_core edge since rst_core_n rose, before the core reset ends at the fifth",
+                         in_ready, out_valid, ordinal(core_rise_edges)));
+      end
+
+      // In ready again at the end of the reset
+      if (core_rise_edges == core_open_edge) begin
+        core_resetting = 1'b0;
+        if (monitors_on && in_ready !== 1'b1)
+          fail($sformatf("in_ready %b after the %0s clk_core edge since rst_core_n rose, expected high at the end of the core reset",
+                         in_ready, ordinal(core_open_edge)));
+      end
+    end
+  end
+
+  always @(negedge rst_reg_n) begin
+    if (!scan_mode) begin
+      reg_resetting = 1'b1;
+      reg_fall_time = $realtime;
+      reg_fall_edges = 0;
+      reg_rise_edges = -1;
+      reg_close_edge = just_before_edge(reg_edge_time, REG_PERIOD) ? 4 : 3;
+    end
+  end
+
+  always @(posedge rst_reg_n) begin
+    if (!scan_mode && reg_resetting) begin
+      reg_rise_time = $realtime;
+      reg_rise_edges = 0;
+      reg_open_edge = just_before_edge(reg_edge_time, REG_PERIOD) ? 6 : 5;
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    #0.001;
+    if (reg_resetting && edge_time >= reg_fall_time) begin
+      reg_fall_edges++;
+      if (reg_rise_edges >= 0 && edge_time >= reg_rise_time)
+        reg_rise_edges++;
+      if (monitors_on && reg_fall_edges >= reg_close_edge && reg_ack !== 1'b0)
+        fail($sformatf("reg_ack %b after the %0s clk_reg edge since rst_reg_n fell, expected low from the %0s",
+                       reg_ack, ordinal(reg_fall_edges), ordinal(reg_close_edge)));
+      if (reg_rise_edges == reg_open_edge) begin
+        reg_resetting = 1'b0;
+        reg_end_time = edge_time;
+      end
+    end
+  end
+
+  // Register handshake monitors
 
   always @(reg_ack or reg_rdata) begin
     if (monitors_on && !reg_in_reset && !core_in_reset && $realtime != reg_edge_time)
       fail("reg_ack or reg_rdata changed between clk_reg edges");
+    if (ack_watch && (reg_ack !== 1'b1 || (watch_read && reg_rdata !== watched_rdata)))
+      fail($sformatf("reg_ack %b, reg_rdata %08h changed while reg_req held an acknowledged access through a core reset",
+                     reg_ack, reg_rdata));
   end
 
+  realtime ack_rise_time = 0;
+
+  // The port runs on for two clk_reg edges after rst_reg_n falls, so the acknowledge of an abandoned access
+  // can still rise there.
   always @(posedge reg_ack) begin
-    if (monitors_on && !reg_in_reset) begin
-      if (core_in_reset)
-        fail("reg_ack rose while rst_core_n was low");
+    ack_rose_in_core_reset = core_resetting;
+    ack_rise_time = $realtime;
+    if (monitors_on && !reg_in_reset && !reg_resetting) begin
+      if (core_resetting && request_time > core_fall_time)
+        fail("reg_ack rose during a core reset for an access raised after rst_core_n fell");
       if (!reg_req)
         fail("reg_ack rose without a request");
       if ($realtime != reg_edge_time)
@@ -804,13 +947,44 @@ module azores_mv_tb;
     end
   end
 
+  // Check that the stimulus keeps reg_req low from the fall of rst_reg_n to the end of the register reset.
+  // The check waits a picosecond, so that a reset falling in the same time step has been seen.
+  always @(posedge reg_req) begin
+    realtime raised;
+    raised = $realtime;
+    #0.001;
+    if (reg_resetting && reg_fall_time < raised)
+      fail("bench: stimulus raised reg_req before the register reset ended");
+  end
+
+  // An acknowledge holds while reg_req is high, and read data while reg_ack is high. A request raised during a
+  // register-domain reset is not acknowledged before the reset ends. These checks take the values at clk_reg
+  // edges, so a glitch as the reset takes effect does not count.
+  logic        last_ack = 1'b0;
+  logic        last_req = 1'b0;
+  logic [31:0] last_rdata = '0;
+  bit          read_acknowledged = 1'b0;
+
   always @(posedge clk_reg) begin
     if (monitors_on) begin
-      if (reg_in_reset && reg_ack !== 1'b0)
-        fail("reg_ack high during a register-domain reset");
-      if (!reg_in_reset && $isunknown(reg_ack))
+      if (!reg_in_reset && !reg_resetting && $isunknown(reg_ack))
         fail("reg_ack unknown after reset");
+      if (!reg_resetting && !reg_in_reset) begin
+        if (last_ack === 1'b1 && last_req === 1'b1 && reg_ack !== 1'b1)
+          fail("reg_ack fell while reg_req was high");
+        if (last_ack === 1'b1 && reg_ack === 1'b1 && read_acknowledged && reg_rdata !== last_rdata)
+          fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high after a read", last_rdata, reg_rdata));
+      end
+      if (reg_resetting && reg_ack === 1'b1 && last_ack !== 1'b1 && reg_req === 1'b1 && request_time > reg_fall_time)
+        fail("reg_ack rose during a register-domain reset for a request raised after rst_reg_n fell");
     end
+    if (reg_ack === 1'b1 && last_ack !== 1'b1)
+      read_acknowledged = reg_we === 1'b0;
+    if (reg_req === 1'b1)
+      request_seen = 1'b1;
+    last_ack = reg_ack;
+    last_req = reg_req;
+    last_rdata = reg_rdata;
   end
 
   // Register port
@@ -818,15 +992,19 @@ module azores_mv_tb;
   bit reg_abort = 1'b0;
   int reg_latency = 0;
   bit reg_ack_at_reset = 1'b0;
-  longint beats_at_reset = 0;
-  longint transfers_at_reset = 0;
   bit reg_busy = 1'b0;
+  bit last_ack_undone = 1'b0;
 
   task automatic reg_access(input logic write, input logic [9:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit done);
-    int waited;
+    int    waited;
+    bit    first_after_reset;
+    string kind;
+    kind = write ? "write" : "read";
     done = 1'b0;
     rdata = '0;
+    last_ack_undone = 1'b0;
+    wait (!reg_resetting);
     @(negedge clk_reg);
     if (reg_abort)
       return;
@@ -835,6 +1013,15 @@ module azores_mv_tb;
     reg_addr = addr;
     reg_wdata = wdata;
     reg_req = 1'b1;
+    request_time = $realtime;
+    request_seen = 1'b0;
+
+    // Check that the first access after a register reset starts in the first clk_reg cycle after its end
+    first_after_reset = reg_end_pending;
+    reg_end_pending = 1'b0;
+    if (first_after_reset && request_time - reg_end_time >= REG_PERIOD)
+      fail($sformatf("bench: the first access after the register reset was raised %0.1f ns after the reset ended, not in the first clk_reg cycle",
+                     request_time - reg_end_time));
 
     // Wait for the acknowledge
     waited = 0;
@@ -854,8 +1041,28 @@ module azores_mv_tb;
     end
     rdata = reg_rdata;
     reg_latency = waited + 1;
-    if (write)
-      note_write(addr, wdata);
+
+    // The edge that takes a request cannot acknowledge it. An acknowledge there is left over from the
+    // abandoned access.
+    if (first_after_reset) begin
+      first_accesses++;
+      $display("[%0t ps] %s of 0x%03h raised %0.1f ns after the register reset ended, reg_ack rose %0.1f ns after the request",
+               $time, kind, addr, request_time - reg_end_time, ack_rise_time - request_time);
+      if (ack_rise_time - request_time <= REG_PERIOD)
+        fail($sformatf("reg_ack rose at the clk_reg edge that took the %s of 0x%03h raised in the first cycle after the register reset",
+                       kind, addr));
+    end
+
+    // An access acknowledged before a core reset ends was made before it, so the reset undid a write
+    last_ack_undone = ack_rose_in_core_reset && request_time < core_fall_time;
+    if (write) begin
+      if (last_ack_undone)
+        undone_address = int'(addr);
+      else if (undone_address == int'(addr))
+        undone_address = -1;
+      if (!last_ack_undone)
+        note_write(addr, wdata);
+    end
 
     // Finish the handshake
     @(negedge clk_reg);
@@ -888,29 +1095,50 @@ module azores_mv_tb;
 
   bit access_done = 1'b0;
 
+  // A read with an alternative accepts either value. When the alternative is what a core reset leaves
+  // behind an access that it met, only the alternative is accepted once the acknowledge showed that the
+  // access was made before the reset.
   task automatic run_access(logic [127:0] op);
     logic [9:0]  addr;
     logic [31:0] rdata;
     logic [31:0] expected;
     logic [31:0] mask;
     bit          done;
+    bit          either;
+    bit          undone;
+    bit          write;
     access_done = 1'b0;
     addr = op[105:96];
-    if (frame_setting(addr))
+    write = op[127:120] == 8'(OP_WRITE);
+
+    // Only writes and flow status reads depend on the frame timing, so other reads are raised at once
+    if (frame_setting(addr) && (write || addr >= 10'h060))
       wait_mid_frame();
-    if (op[127:120] == 8'(OP_WRITE)) begin
-      reg_access(1'b1, addr, op[95:64], rdata, done);
+    reg_access(write, addr, write ? op[95:64] : '0, rdata, done);
+    if (write) begin
+      // An abandoned write lands in its register once a clk_reg edge has seen the request
+      if (!done && reg_abort) begin
+        if (request_seen)
+          note_write(addr, op[95:64]);
+        $display("[%0t ps] write of %08h to 0x%03h abandoned %0s its request was seen", $time, op[95:64], addr,
+                 request_seen ? "after" : "before");
+      end
     end else begin
-      reg_access(1'b0, addr, '0, rdata, done);
       expected = op[95:64];
       mask = op[63:32];
+      either = op[112];
+      undone = op[114] && (last_ack_undone || undone_address == int'(addr));
       // SHOWN_BUFFER follows the hand-overs that the mosaic showed, whose count depends on timing
       if (op[113] && addr >= 10'h060 && addr < 10'h060 + 10'(FLOWS))
         expected[1] = handovers[int'(addr - 10'h060)][0];
       if (!done) begin
         $display("[%0t ps] read of 0x%03h abandoned", $time, addr);
-      end else if ((rdata & mask) !== (expected & mask) && !(op[112] && (rdata & mask) === (op[31:0] & mask))) begin
-        if (op[112])
+      end else if (undone) begin
+        if ((rdata & mask) !== (op[31:0] & mask))
+          fail($sformatf("reg_rdata of 0x%03h: seen %08h, expected %08h, the value that the core reset left (mask %08h)",
+                         addr, rdata, op[31:0], mask));
+      end else if ((rdata & mask) !== (expected & mask) && !(either && (rdata & mask) === (op[31:0] & mask))) begin
+        if (either)
           fail($sformatf("reg_rdata of 0x%03h: seen %08h, expected %08h or %08h (mask %08h)", addr, rdata, expected, op[31:0], mask));
         else
           fail($sformatf("reg_rdata of 0x%03h: seen %08h, expected %08h (mask %08h)", addr, rdata, expected, mask));
@@ -927,6 +1155,8 @@ module azores_mv_tb;
     bit  inflight;
     bit  midburst;
     bit  reg_timed;
+    bit  busy;
+    bit  during;
     int  after;
     int  beat;
     int  hold;
@@ -937,6 +1167,8 @@ module azores_mv_tb;
     inflight = op[104];
     midburst = op[105];
     reg_timed = op[106];
+    busy = op[107];
+    during = op[108];
     after = int'(op[95:64]);
     beat = int'(op[63:48]);
     hold = int'(op[47:32]);
@@ -949,7 +1181,7 @@ module azores_mv_tb;
 
     // Raise the access that the reset will meet. Timed from the register clock, the reset comes the given
     // number of cycles before the acknowledge of the last access would have been seen.
-    if (inflight) begin
+    if (inflight && !during) begin
       fork
         run_access(next);
       join_none
@@ -965,11 +1197,10 @@ module azores_mv_tb;
     end
     if (midburst && !(drive_running && drive_segment_bursts == after && drive_beat > 0))
       fail($sformatf("the core reset missed burst %0d of its segment", after));
+    if (busy && !(in_valid === 1'b1 && out_valid === 1'b1 && out_ready === 1'b1))
+      fail($sformatf("the core reset missed the traffic: in_valid %b, out_valid %b, out_ready %b", in_valid, out_valid, out_ready));
     rst_core_n = 1'b0;
-    beats_at_reset = beats_in;
-    transfers_at_reset = out_transfers;
     reg_ack_at_reset = reg_ack === 1'b1;
-    reset_pulse = 1'b1;
     core_resets++;
     $display("[%0t ps] core reset asserted at %0d/16 of a %0s cycle, burst %0d beat %0d, reg_req %b reg_ack %b",
              $time, phase_in, reg_timed ? "clk_reg" : "clk_core", drive_segment_bursts, drive_beat, reg_req, reg_ack);
@@ -977,30 +1208,128 @@ module azores_mv_tb;
     if (midburst)
       drive_abandon = 1'b1;
 
+    // Raise the access while the reset is asserted
+    if (inflight && during) begin
+      repeat (delay) @(posedge clk_reg);
+      fork
+        run_access(next);
+      join_none
+      wait (reg_req === 1'b1);
+    end
+
     repeat (hold) @(posedge clk_core);
     #(core_period * phase_out / 16.0);
     rst_core_n = 1'b1;
     released = $realtime;
-    if (hold == 0)
-      repeat (2) @(posedge clk_core);
-    $display("[%0t ps] core reset released at %0t ps, %0d beat and %0d word taken at its first edge",
-             $time, released, beats_in - beats_at_reset, out_transfers - transfers_at_reset);
-    if (beats_in - beats_at_reset > 1 || out_transfers - transfers_at_reset > 1)
-      fail("a link took more than one transfer during the core reset");
+    wait (!core_resetting);
+    $display("[%0t ps] core reset released at %0t ps and ended, %0d beats and %0d words taken before the ports closed",
+             $time, released, beats_before_close, words_before_close);
     if (inflight) begin
-      if (reg_ack_at_reset)
+      if (reg_ack_at_reset && !during)
         fail("the access meant to be in flight was acknowledged before the core reset");
       wait (access_done);
     end
   endtask
 
+  // Reset the core while reg_req still holds an acknowledged access. The acknowledge and the read data must
+  // hold until reg_req falls, and the access is not made again.
+  task automatic reset_core_acknowledged(logic [127:0] op, logic [127:0] access);
+    int          phase_in;
+    int          phase_out;
+    bit          early;
+    int          hold;
+    int          linger;
+    bit          write;
+    logic [9:0]  addr;
+    logic [31:0] rdata;
+    int          waited;
+    phase_in = int'(op[99:96]);
+    phase_out = int'(op[103:100]);
+    early = op[104];
+    hold = int'(op[47:32]);
+    linger = int'(op[31:0]);
+    write = access[127:120] == 8'(OP_WRITE);
+    addr = access[105:96];
+
+    // Raise the access and wait for its acknowledge
+    wait (!reg_resetting);
+    @(negedge clk_reg);
+    reg_busy = 1'b1;
+    reg_we = write;
+    reg_addr = addr;
+    reg_wdata = write ? access[95:64] : '0;
+    reg_req = 1'b1;
+    request_time = $realtime;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited <= REG_TIMEOUT);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("reg_ack did not rise for the %s of 0x%03h", write ? "write" : "read", addr));
+      reg_req = 1'b0;
+      reg_busy = 1'b0;
+      return;
+    end
+    rdata = reg_rdata;
+    if (write)
+      note_write(addr, access[95:64]);
+    else if ((rdata & access[63:32]) !== (access[95:64] & access[63:32]))
+      fail($sformatf("reg_rdata of 0x%03h: seen %08h, expected %08h", addr, rdata, access[95:64]));
+    watch_read = !write;
+    watched_rdata = rdata;
+    ack_watch = 1'b1;
+
+    // Reset the core with reg_ack high
+    @(posedge clk_core);
+    #(core_period * phase_in / 16.0);
+    rst_core_n = 1'b0;
+    core_resets++;
+    $display("[%0t ps] core reset asserted at %0d/16 of a clk_core cycle, with reg_ack high for the %0s of 0x%03h",
+             $time, phase_in, write ? "write" : "read", addr);
+    checker_core_reset();
+    repeat (hold) @(posedge clk_core);
+    #(core_period * phase_out / 16.0);
+
+    // Lower reg_req after the reset, or while it is still asserted
+    if (!early) begin
+      rst_core_n = 1'b1;
+      wait (!core_resetting);
+      repeat (linger) @(posedge clk_reg);
+    end
+    @(negedge clk_reg);
+    ack_watch = 1'b0;
+    if (reg_ack !== 1'b1 || (!write && reg_rdata !== rdata))
+      fail($sformatf("reg_ack %b, reg_rdata %08h when reg_req fell, expected 1 and %08h", reg_ack, reg_rdata, rdata));
+    reg_req = 1'b0;
+    $display("[%0t ps] reg_req lowered %0s the core reset", $time, early ? "during" : "after");
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited <= REG_TIMEOUT);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack did not fall after the access to 0x%03h", addr));
+    if (early) begin
+      repeat (linger) @(posedge clk_core);
+      rst_core_n = 1'b1;
+      wait (!core_resetting);
+    end
+    reg_accesses++;
+    reg_busy = 1'b0;
+  endtask
+
+  // Register-domain reset. It comes a number of cycles after the request, or before the acknowledge of the
+  // last access, or a number of sixteenths of a cycle after the request.
   task automatic reset_reg(logic [127:0] op, logic [127:0] next);
     int  phase;
     bit  inflight;
+    bit  from_request;
     int  hold;
     int  delay;
     phase = int'(op[99:96]);
     inflight = op[104];
+    from_request = op[107];
     hold = int'(op[47:32]);
     delay = int'(op[31:0]);
 
@@ -1009,23 +1338,40 @@ module azores_mv_tb;
         run_access(next);
       join_none
       wait (reg_req === 1'b1);
-      repeat (op[106] ? reg_latency - delay : delay) @(posedge clk_reg);
+      if (from_request)
+        #(REG_PERIOD * delay / 16.0);
+      else
+        repeat (op[106] ? reg_latency - delay : delay) @(posedge clk_reg);
     end
 
-    #(REG_PERIOD * phase / 16.0);
+    if (!from_request)
+      #(REG_PERIOD * phase / 16.0);
     rst_reg_n = 1'b0;
     reg_abort = 1'b1;
     reg_req = 1'b0;
     reg_resets++;
-    $display("[%0t ps] register reset asserted at %0d/16 of a cycle, %0s", $time, phase,
-             inflight ? "abandoning an access" : "with no access");
+
+    // Change the address and data on the port. The abandoned access must still use the ones the block took.
+    reg_addr = ~reg_addr;
+    reg_wdata = ~reg_wdata;
+
+    if (from_request)
+      $display("[%0t ps] register reset asserted %0d/16 of a clk_reg cycle after the request", $time, delay);
+    else
+      $display("[%0t ps] register reset asserted at %0d/16 of a clk_reg cycle, %0s", $time, phase,
+               inflight ? "abandoning an access" : "with no access");
     repeat (hold) @(posedge clk_reg);
-    if (inflight)
-      wait (access_done);
     #2.0;
     rst_reg_n = 1'b1;
+    if (inflight)
+      wait (access_done);
     reg_abort = 1'b0;
     $display("[%0t ps] register reset released", $time);
+
+    // Wait for the end of the reset. The next access is then raised in the first clk_reg cycle after it.
+    wait (!reg_resetting);
+    reg_end_pending = 1'b1;
+    $display("[%0t ps] register reset ended at the %0s clk_reg edge after rst_reg_n rose", $time, ordinal(reg_open_edge));
   endtask
 
   // Pulse the reset ports in test mode. The access in flight must finish while they are low.
@@ -1082,6 +1428,7 @@ module azores_mv_tb;
     int          code;
     logic [127:0] op;
     int          target;
+    longint      started;
     pc = 0;
     forever begin
       if (pc >= MAX_OPS) begin
@@ -1123,11 +1470,19 @@ module azores_mv_tb;
           while (frames_done < target)
             @(posedge clk_core);
         end
-        OP_WAIT_SHOWN:
+        OP_WAIT_SHOWN: begin
+          started = core_cycles;
           for (int f = 0; f < FLOWS; f++)
             if (op[96 + f])
-              while (handovers[f] < int'(op[95:64]))
+              while (handovers[f] < int'(op[95:64])) begin
+                if (op[63:32] != 0 && core_cycles - started > longint'(op[63:32])) begin
+                  fail($sformatf("flow %0d: %0d tile hand-overs seen within %0d clk_core cycles, expected %0d",
+                                 f, handovers[f], op[63:32], op[95:64]));
+                  break;
+                end
                 @(posedge clk_core);
+              end
+        end
         OP_CHECK_MOSAIC: begin
           target = int'(op[119:96]);
           mosaic_request = target;
@@ -1165,6 +1520,10 @@ module azores_mv_tb;
           if (op[104])
             pc++;
         end
+        OP_RESET_ACKED: begin
+          reset_core_acknowledged(op, ops[pc]);
+          pc++;
+        end
         default: begin
           fail($sformatf("ops.hex entry %0d has the unknown code %0d", pc - 1, code));
           return;
@@ -1180,15 +1539,19 @@ module azores_mv_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("summary of %s: %0d clk_core cycles, %0d beats in %0d bursts, %0d cycles with in_ready low, %0d words out",
-             test_name, core_cycles, beats_in, bursts_sent, ready_stalls, words_out);
+    $display("summary of %s: %0d clk_core cycles, %0d beats in %0d bursts, %0d lost to core resets, %0d cycles with in_ready low, %0d words out",
+             test_name, core_cycles, beats_in, bursts_sent, beats_lost, ready_stalls, words_out);
     $display("summary of %s: %0d frames checked, %0d compared with the model, %0d tile hand-overs seen, %0d register accesses, %0d core and %0d register resets, %0d reset pulses in test mode",
              test_name, frames_done, mosaics_compared, tiles_shown, reg_accesses, core_resets, reg_resets, test_resets);
+    if (reg_resets > 0)
+      $display("summary of %s: %0d accesses raised in the first clk_reg cycle after a register reset", test_name, first_accesses);
     for (int f = 0; f < FLOWS; f++)
       if (candidate_count[f] > 0)
         $display("summary of %s: flow %0d has %0d candidate tiles, last shown %0d", test_name, f, candidate_count[f], last_shown[f]);
     if (mosaic_request >= 0 || mosaic_index >= 0)
       fail("the run ended before the frame compared with the model");
+    if (reg_end_pending)
+      fail("bench: no access followed the last register reset");
     $display("FIGURE cycles %0d", core_cycles);
     if (measure) begin
       rate = valid_cycles == 0 ? 0.0 : 2.0 * real'(beats_in) / real'(valid_cycles);
@@ -1250,7 +1613,6 @@ module azores_mv_tb;
     #(core_period * 0.6);
     rst_core_n = 1'b1;
     monitors_on = 1'b1;
-    release_edges = 0;
 
     fork
       run_video_driver();

@@ -69,6 +69,7 @@ OP_WATCHDOG = 13
 OP_MEASURE = 14
 OP_SCAN_MODE = 15
 OP_TEST_RESET = 16
+OP_RESET_ACKED = 17
 
 # Burst list entries
 ENTRY_BURST = 0
@@ -84,6 +85,7 @@ MAX_MOSAICS = 2
 
 FRAME_CYCLES = 31104
 LINE_CYCLES = 96
+REG_SWEEP_STEPS = 176
 
 
 # Beat contents, shared with the testbench
@@ -153,6 +155,7 @@ class Case:
         self.candidates = []
         self.mosaics = []
         self.lines = 0
+        self.undone = {}
         self.op(OP_WATCHDOG, 0, watchdog)
 
     # Script
@@ -170,12 +173,17 @@ class Case:
 
     def write(self, addr, value):
         self.model.write(addr, value)
+        self.undone.pop(addr, None)
         self.op(OP_WRITE, addr, value)
 
-    def read(self, addr, mask=MASK32, extra=0, alternative=None, shown_parity=False):
+    def read(self, addr, mask=MASK32, extra=0, alternative=None, shown_parity=False, undone=False):
+        """Read and compare; with undone, the alternative is what a core reset left of an access that it met."""
         expected = self.model.read(addr) | extra
+        if alternative is None and addr in self.undone:
+            alternative, undone = self.undone[addr]
         flag = 0 if alternative is None else 1 << 16
         flag |= (1 << 17) if shown_parity else 0
+        flag |= (1 << 18) if undone else 0
         self.op(OP_READ, addr | flag, expected, mask, alternative or 0)
 
     def wait_cycles(self, cycles):
@@ -184,9 +192,9 @@ class Case:
     def wait_frames(self, frames):
         self.op(OP_WAIT_FRAMES, frames)
 
-    def wait_shown(self, flows, handovers=1):
+    def wait_shown(self, flows, handovers=1, limit=0):
         mask = sum(1 << f for f in flows)
-        self.op(OP_WAIT_SHOWN, mask, handovers)
+        self.op(OP_WAIT_SHOWN, mask, handovers, limit)
 
     def out_ready(self, mode, cycles=0, duty=256, seed=1):
         self.op(OP_OUT_READY, mode, cycles, duty, seed)
@@ -249,10 +257,12 @@ class Case:
     # Resets
 
     def reset_core(self, phase_in, phase_out=6, hold=12, after=None, beat=2, inflight=None, delay=3, post=(),
-                   before_ack=None):
+                   before_ack=None, busy=False, during=False):
         """Core reset; with after, in the burst after that many bursts of the pending segment.
 
         With before_ack, the reset meets the access in flight that many clk_reg cycles before its acknowledge.
+        With during, the access is raised delay clk_reg cycles after the reset falls, and is made after it ends.
+        With busy, both links must be transferring when the reset falls.
         """
         flags = phase_in | phase_out << 4
         if inflight is not None:
@@ -260,6 +270,10 @@ class Case:
         if before_ack is not None:
             flags |= 1 << 10
             delay = before_ack
+        if busy:
+            flags |= 1 << 11
+        if during:
+            flags |= 1 << 12
         if after is not None:
             segment = self.close_segment()
             if after >= len(segment) or any(not entry["eol"] for entry in segment[:after + 1]):
@@ -269,15 +283,26 @@ class Case:
             flags |= 1 << 9
         self.op(OP_RESET_CORE, flags, after or 0, beat << 16 | hold, delay)
 
-        # The access in flight is served after the reset, with the default settings
+        # The access in flight was made before the reset, which undid a write, or is made again after it
+        before = self.model.read(inflight[1]) if inflight is not None else None
         self.model.core_reset()
         self.epoch += 1
-        if inflight is not None:
+        self.undone = {}
+        if inflight is not None and during:
             kind, addr, value = inflight
             if kind == "write":
                 self.write(addr, value)
             else:
                 self.read(addr)
+        elif inflight is not None:
+            kind, addr, value = inflight
+            if kind == "write":
+                default = self.model.read(addr)
+                self.write(addr, value)
+                if self.model.read(addr) != default:
+                    self.undone[addr] = (default, True)
+            else:
+                self.read(addr, alternative=before, undone=True)
 
         # The testbench starts the next segment at once
         if after is not None:
@@ -288,20 +313,54 @@ class Case:
                 raise ValueError("the lines that meet the reset release must not start a frame")
             self.feed(segment)
 
-    def reset_reg(self, phase, hold=3, inflight=None, delay=2, before_ack=None):
+    def reset_reg(self, phase, hold=3, inflight=None, delay=2, before_ack=None, offset=None, lands=True):
+        """Register-domain reset; with offset, that many sixteenths of a clk_reg cycle after the request.
+
+        An abandoned write lands once the block has seen its request. Give lands as False when the reset comes
+        before the first clk_reg edge of the request, and None when it comes at that edge.
+        The testbench keeps reg_req low until the reset has ended and raises the next access in the first
+        clk_reg cycle after that, so an access must follow, and it must not be a flow status read or a write
+        to a frame setting, which wait for the middle of a frame.
+        """
         flags = phase
         if inflight is not None:
             flags |= 1 << 8
         if before_ack is not None:
             flags |= 1 << 10
             delay = before_ack
+        if offset is not None:
+            flags |= 1 << 11
+            delay = offset
         self.op(OP_RESET_REG, flags, 0, hold, delay)
         if inflight is not None:
             kind, addr, value = inflight
-            if kind == "write":
-                self.op(OP_WRITE, addr, value)
-            else:
+            if kind == "read":
                 self.op(OP_READ, addr, 0, 0, 0)
+            elif lands:
+                self.write(addr, value)
+            else:
+                before = self.model.read(addr)
+                self.op(OP_WRITE, addr, value)
+                if lands is None:
+                    self.model.write(addr, value)
+                    if self.model.read(addr) != before:
+                        self.undone[addr] = (before, False)
+
+    def reset_acknowledged(self, kind, addr, value=0, phase_in=5, phase_out=6, hold=6, linger=4, early=False):
+        """Core reset while reg_req still holds an acknowledged access, which is not made again.
+
+        With early, reg_req falls during the reset, linger clk_core cycles before its release.
+        """
+        flags = phase_in | phase_out << 4 | int(early) << 8
+        self.op(OP_RESET_ACKED, flags, 0, hold, linger)
+        if kind == "write":
+            self.model.write(addr, value)
+            self.op(OP_WRITE, addr, value)
+        else:
+            self.op(OP_READ, addr, self.model.read(addr), MASK32)
+        self.model.core_reset()
+        self.epoch += 1
+        self.undone = {}
 
     # Test mode
 
@@ -347,6 +406,18 @@ class Case:
         for f in range(FLOWS):
             if self.known[f] > MAX_CANDIDATES:
                 raise ValueError(f"{self.name}: flow {f} has too many candidate tiles")
+
+        # Follow every register reset with an access that is raised at once
+        for index, word in enumerate(self.ops):
+            if word >> 120 != OP_RESET_REG:
+                continue
+            after = index + (2 if word >> 104 & 1 else 1)
+            code = self.ops[after] >> 120
+            addr = self.ops[after] >> 96 & 0x3FF
+            setting = TILE <= addr < TILE + FLOWS or BG_COLOR <= addr <= OVERLAY
+            waits = (code == OP_WRITE and setting) or FLOW_STATUS <= addr < FLOW_STATUS + FLOWS
+            if code not in (OP_READ, OP_WRITE) or waits:
+                raise ValueError(f"{self.name}: op {after} after a register reset is not an access raised at once")
 
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
@@ -448,15 +519,15 @@ def workload():
     for f in flows:
         case.write(FLOW_CTRL + f, 0x5 if f < 6 else 0x7)
 
-    # Interleave the twelve flows in a new order every round
+    # Interleave the twelve flows in a new order every round. Every flow uses both fields, so the change to
+    # field 1 after 72 rounds starts a new frame.
     case.note("twelve flows interleaved at full rate")
     case.measure()
     rounds = 112
     for r in range(rounds):
-        start = r % 72 == 0
         for k in range(FLOWS):
             f = (5 * r + 7 * k) % FLOWS
-            case.line(f, sof=start, field=r & 1, beats=96)
+            case.line(f, sof=r == 0, field=int(r >= 72), beats=96)
     case.send()
     case.wait_shown(flows)
     case.note("every flow shown")
@@ -486,12 +557,12 @@ def core_reset():
     case.wait_shown(flows)
     case.read(FLOW_STATUS, mask=0x1, extra=1)
 
-    # Reset two clk_reg cycles before a write is acknowledged
+    # Reset three clk_reg cycles before a write is acknowledged
     case.note("reset 1 with a write in flight")
     case.write(LINE_BEATS, 32)
     frame()
     case.reset_core(3, phase_out=6, hold=12, after=60, beat=3, inflight=("write", HOFFSET, 0x0A0),
-                    before_ack=2, post=harmless)
+                    before_ack=3, post=harmless)
     case.read(HOFFSET)
     case.read(LINE_BEATS)
     case.read(FLOW_STATUS + 2)
@@ -513,6 +584,7 @@ def core_reset():
         for f in flows:
             case.line(f, sof=r == 0, beats=32)
     case.reset_core(4, phase_out=8, hold=0, after=6, beat=10, post=harmless)
+    case.read(LINE_BEATS)
 
     # Reset late in the cycle, then an access in its first cycle
     case.note("reset 4 late in the cycle")
@@ -526,6 +598,61 @@ def core_reset():
     for f in flows:
         case.read(FLOW_STATUS + f)
 
+    # Resets that meet an acknowledged access, lowering reg_req after the reset or during it
+    case.note("resets with reg_ack high and reg_req still high")
+    case.op(OP_WAIT_SENT)
+    case.write(HSTEP, 0x0C4)
+    case.reset_acknowledged("write", VINC + 2, 0x00400080, phase_in=5, phase_out=9, hold=6, linger=6)
+    case.read(VINC + 2)
+    case.read(HSTEP)
+    case.write(LINE_BEATS, 0x055)
+    case.reset_acknowledged("read", LINE_BEATS, phase_in=11, phase_out=3, hold=0, linger=1)
+    case.read(LINE_BEATS)
+    case.reset_acknowledged("write", HOFFSET, 0x123, phase_in=0, phase_out=14, hold=3, linger=0)
+    case.read(HOFFSET)
+    case.write(LUMA_COEF + 9, 0x3F0)
+    case.reset_acknowledged("read", LUMA_COEF + 9, phase_in=7, hold=40, linger=10, early=True)
+    case.read(LUMA_COEF + 9)
+    case.reset_acknowledged("write", VINC + 3, 0x00110022, phase_in=13, hold=40, linger=10, early=True)
+    case.read(VINC + 3)
+
+    # Resets before an acknowledge, with no traffic. The register then holds the default or the written value.
+    case.note("resets before an acknowledge")
+    for before, phase, (kind, addr, value) in ((3, 3, ("write", VINC + 6, 0x00330066)),
+                                              (3, 9, ("write", HSTEP, 0x0FE)),
+                                              (4, 14, ("write", LUMA_COEF + 2, 0x2A5)),
+                                              (6, 1, ("write", CHROMA_COEF + 9, 0x1C3)),
+                                              (3, 12, ("read", HOFFSET, 0)),
+                                              (5, 6, ("read", VINC + 6, 0))):
+        if kind == "read":
+            case.write(addr, 0x0AA)
+        else:
+            case.write(LINE_BEATS, 0x0AA)
+        case.reset_core(phase, phase_out=(phase + 5) % 16, hold=4, inflight=(kind, addr, value), before_ack=before)
+        case.read(addr)
+
+    # Accesses raised during a reset wait for its end
+    case.note("accesses raised during a reset")
+    case.write(VINC + 7, 0x00440088)
+    case.reset_core(10, phase_out=2, hold=40, inflight=("read", VINC + 7, 0), delay=1, during=True)
+    case.reset_core(4, phase_out=11, hold=40, inflight=("write", VINC + 7, 0x00550099), delay=3, during=True)
+    case.read(VINC + 7)
+
+    # Both links busy at every sixteenth of a cycle, with pulses shorter than a cycle among them
+    case.note("resets in mid-traffic at each phase")
+    for phase in range(16):
+        if phase % 4 == 1:
+            hold, phase_out = 0, min(5, 15 - phase)
+        elif phase % 4 == 3:
+            hold, phase_out = 0, 15
+        else:
+            hold, phase_out = 1 + phase % 5, (5 * phase + 3) % 16
+        case.op(OP_WAIT_SENT)
+        case.wait_cycles(150)
+        case.line(phase % 4, sof=True, beats=360)
+        case.reset_core(phase, phase_out=phase_out, hold=hold, after=0, beat=20 + 7 * phase, post=harmless, busy=True)
+    case.read(STATUS)
+
     # Background until the first tile of each flow
     case.note("new frames after the reset")
     settings()
@@ -536,11 +663,23 @@ def core_reset():
     case.note("every flow shown again")
     for f in range(FLOWS):
         case.read(FLOW_STATUS + f, mask=0x1, extra=1 if f in flows else 0)
+
+    # A pulse shorter than a cycle still resets everything
+    case.note("reset pulse within one cycle")
+    case.write(VINC + 1, 0x00200040)
+    case.write(TILE + 5, 0x31)
+    case.reset_core(6, phase_out=7, hold=0)
+    for f in range(FLOWS):
+        case.read(FLOW_STATUS + f)
+    case.read(VINC + 1)
+    case.read(TILE + 5)
+    case.read(HOFFSET)
+    case.wait_frames(1)
     return case
 
 
 def register_reset():
-    case = Case("register_reset", 3, 100000)
+    case = Case("register_reset", 3, 150000)
     flows = range(4, 8)
     case.note("flows 4 to 7 at positions 0 to 3")
     scale(case, 20, 0x06B, 0x000)
@@ -551,7 +690,7 @@ def register_reset():
     for r in range(108):
         for f in flows:
             if f == 6 or r < 54:
-                case.line(f, sof=r == 0, field=r & 1 if f >= 6 else 0, beats=20, gap=3 * (r % 3), ragged=f == 5)
+                case.line(f, sof=r == 0, field=r & 1 if f == 6 else 0, beats=20, gap=3 * (r % 3), ragged=f == 5)
     case.send()
 
     case.note("register reset with a read in flight")
@@ -563,7 +702,7 @@ def register_reset():
     case.wait_cycles(1000)
     case.reset_reg(11, hold=2, inflight=("write", VINC + 11, 0x00420042), delay=4)
     case.read(HOFFSET)
-    case.read(VINC + 11, alternative=0x00420042)
+    case.read(VINC + 11)
 
     case.note("register reset with no access")
     case.wait_cycles(1000)
@@ -595,6 +734,19 @@ def register_reset():
     case.settle()
     case.wait_shown(flows)
     case.read(STATUS)
+
+    # Sweep the reset over a write from its request to its acknowledge, with the port idle before the request.
+    # The request is raised half a cycle before a clk_reg edge, and the write lands if the reset comes after
+    # that edge. The request after the reset comes in its first cycle.
+    case.note("register resets swept over a write")
+    targets = [VINC + 1, HSTEP, LUMA_COEF + 10, BG_COLOR, CHROMA_COEF + 5, VINC + 9, ALARM_COLOR, FLOW_CTRL + 10]
+    for step in range(REG_SWEEP_STEPS):
+        addr = targets[step % len(targets)]
+        lands = None if step == 8 else step > 8
+        case.wait_cycles(18)
+        case.reset_reg(0, hold=step % 3, inflight=("write", addr, mix(0x5A00 + step)), offset=step, lands=lands)
+        for neighbour in (addr, addr - 1, addr + 1):
+            case.read(neighbour)
     return case
 
 
@@ -713,7 +865,7 @@ def malformed():
         case.line(2, sof=r == 0, field=r & 1, beats=24)
         if r < 54:
             case.line(1, sof=r == 0, beats=24)
-            case.line(3, sof=r == 0, field=r & 1, beats=24)
+            case.line(3, sof=r == 0, field=1, beats=24)
         if r < 50:
             case.line(0, beats=24)
     case.send()
@@ -904,9 +1056,54 @@ def overlays():
     return case
 
 
+def fields():
+    case = Case("fields", 10, 250000)
+    both = (0, 1)
+    case.note("flows 0 to 3 with FIELD 2, 3, 0 and 1")
+    scale(case, 16, 0x050, 0x020)
+    vinc(case, range(4), 0x100, 0x80)
+    for f, field in enumerate((2, 3, 0, 1)):
+        case.write(FLOW_CTRL + f, field << 1 | 1)
+
+    # Each field of an interlaced frame fills a tile of its own when both are used, and the tiles are shown in turn
+    case.note("field 0 lines, in_sof on the first")
+    for r in range(54):
+        for f in range(4):
+            case.line(f, sof=r == 0, field=0, beats=16)
+    case.send()
+    case.wait_shown((0, 1, 2), limit=3 * FRAME_CYCLES)
+    case.read(STATUS)
+    case.note("field 1 lines, no in_sof")
+    for r in range(54):
+        for f in range(4):
+            case.line(f, field=1, beats=16)
+    case.send()
+    case.wait_shown(both, handovers=2, limit=3 * FRAME_CYCLES)
+    case.wait_shown((3,), limit=FRAME_CYCLES)
+    case.read(STATUS)
+    for f in range(4):
+        for index in range(2 if f in both else 1):
+            case.model.show(f, case.tile_of(f, index))
+        case.read(FLOW_STATUS + f, shown_parity=True)
+
+    # A field change while the tile of the first field is still filling abandons that tile
+    case.note("field change in mid-tile")
+    for r in range(20):
+        case.line(0, sof=r == 0, field=0, beats=16)
+    for r in range(54):
+        case.line(0, field=1, beats=16)
+    case.send()
+    case.wait_shown((0,), handovers=3, limit=3 * FRAME_CYCLES)
+    case.read(STATUS)
+    case.model.show(0, case.tile_of(0, 2))
+    case.read(FLOW_STATUS + 0, shown_parity=True)
+    return case
+
+
 def main():
     global CASES
-    builders = [workload, core_reset, register_reset, sram_pairs, malformed, backpressure, register_map, handover, overlays]
+    builders = [workload, core_reset, register_reset, sram_pairs, malformed, backpressure, register_map, handover, overlays,
+                fields]
     names = [name for name in sys.argv[1:] if not name.startswith("--")]
     check = "--check" in sys.argv[1:]
     committed = CASES
