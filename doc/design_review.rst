@@ -44,16 +44,17 @@ run that covers it.
      - serious
      - The ``clk_reg`` side registers the request when it takes it, and after
        its reset takes no request until it sees the core side idle with its
-       acknowledge low. An abandoned write may still land.
+       acknowledge low. Since DR-11 the abandoned access always finishes.
      - bench run ``+test=register_reset``
    * - DR-4
      - The core raises its acknowledge for a write and ``rst_core_n`` is
        asserted a few nanoseconds later. ``reg_ack`` rises while the core is in
        reset, and the write is lost to the register's default.
      - serious
-     - ``rst_core_n`` is brought into ``clk_reg`` and holds the acknowledge
-       synchronizer cleared, so the request stays pending and is served after
-       the reset.
+     - ``rst_core_n`` is brought into ``clk_reg``, and while the core is in
+       reset no acknowledge is taken, so the request stays pending and is
+       served after the reset. DR-12 replaced the cleared synchronizer with a
+       withdrawn request and a tag.
      - bench run ``+test=core_reset``
    * - DR-5
      - ``rst_core_n`` falls in the last 4.4 ns of a cycle, so ``in_ready``
@@ -61,7 +62,8 @@ run that covers it.
        disagree on whether the beat was taken.
      - minor
      - The link handshake flops and the skid buffers behind them take a copy
-       of the reset that is asserted on a ``clk_core`` edge.
+       of the reset that is asserted on a ``clk_core`` edge. DR-13 made that
+       copy close the ports before the rest of the core is reset.
      - bench run ``+test=core_reset`` (reset at several phases of a cycle)
    * - DR-6
      - The tile SRAM's data hold is 1.05 ns at the slow corner. With its clock

@@ -10,9 +10,11 @@ ports and registers do is specified in the Azores-MV interface specification.
 This plan gives the units, their pipelines and internal interfaces, the
 memories, clocks and resets, scan, and the floorplan with its power grid.
 
-The RTL is frozen at commit ``a6f4830``, and the outline in section Floorplan
+The RTL was frozen at commit ``a6f4830``, and the outline in section Floorplan
 is derived from it. A later RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. The second review of the plan (DR-10 to DR-13 in the
+design review) changed the resets, the register link and the field rule in
+commits ``85bb20b`` and ``fd395f6``, which left the outline as it was.
 
 The block is one flat level, ``azores_mv``. There is no hardened partition, so
 sign-off times the whole block in one flat run and no separate flat-timing
@@ -398,16 +400,22 @@ case differs from the generator's output.
        ``FIGURE in_px_per_cycle``. It is also the power workload.
      -
    * - ``core_reset``
-     - Core resets at several phases of a cycle, in mid-burst, with a write
-       or a read in flight. Beats are counted on both links, and the
-       background is shown until each flow's first tile after the reset.
-     - DR-2, DR-4, DR-5
+     - Core resets at every sixteenth of a ``clk_core`` cycle with both links
+       busy, pulses shorter than a cycle, and resets in mid-burst. Accesses
+       meet the reset in flight, a few cycles before their acknowledge,
+       raised while it is asserted, and acknowledged with ``reg_req`` still
+       high. Beats are counted on both links, and the background is shown
+       until each flow's first tile after the reset.
+     - DR-2, DR-4, DR-5, DR-12, DR-13
    * - ``register_reset``
-     - Register-domain resets with accesses in flight and before each
-       acknowledge, with the video running. In test mode, pulses on both
-       reset ports change no register, stop no access and do not interrupt
-       the video.
-     - DR-3
+     - Register-domain resets with a read or a write in flight, one to five
+       cycles before an acknowledge, and swept over a write from its request
+       to its acknowledge in sixteenths of a cycle. The address and data on
+       the port change as the reset falls. ``reg_req`` stays low until the
+       reset has ended, and the access raised in the first cycle after that
+       must be served normally. In test mode, pulses on both reset ports
+       change no register, stop no access and do not interrupt the video.
+     - DR-3, DR-11
    * - ``sram_pairs``
      - Every ordered pair of flows back to back, so that luma and chroma of
        neighbouring lines meet at one accumulator SRAM.
@@ -440,6 +448,17 @@ case differs from the generator's output.
        at and above 16, and the background colour, compared with two mosaic
        frames of the model.
      -
+   * - ``fields``
+     - Interlaced flows with ``FIELD`` at 0, 1, 2 and 3. With 2 or 3 each
+       field fills a tile of its own and the two tiles are shown in turn,
+       which ``SHOWN_BUFFER`` confirms. A field change while the first
+       field's tile is still filling abandons that tile.
+     - DR-10
+
+Every run checks the edge counts of both resets at the ports. The stream
+ports must be closed from the second ``clk_core`` edge after ``rst_core_n``
+falls until ``in_ready`` rises at the fifth after it rises, and ``reg_ack``
+must be low from the third ``clk_reg`` edge after ``rst_reg_n`` falls.
 
 The power-up reset is applied twice. With every flop starting at 0 in a
 two-state simulation, the synchronized reset only falls at its second
@@ -447,12 +466,15 @@ assertion, and flops behind clock gates need that edge.
 
 Known weaknesses of the testbench:
 
-- Four of the thirty mutants of the sign-off draw survive. Three sit in the
-  accumulator's same-address bypass or the registers that feed it, which legal
-  traffic never selects (see Memories). The fourth holds the ``scan_mode``
-  bypass of the ``clk_reg`` copy of the core reset stuck low. It only matters
-  in the two ``clk_reg`` cycles after ``scan_mode`` rises during a reset, and
-  the first acknowledge takes longer than that to return.
+- Three of the thirty mutants of the sign-off draw survive, all in the
+  accumulator's same-address bypass or the registers that feed it, which
+  legal traffic never selects (see Memories).
+- No run reaches the register link's paths for a core reset that meets an
+  acknowledge already taken, or for an acknowledge with a stale tag, so the
+  tag comparison is exercised only with matching tags.
+- The sweep of ``register_reset`` assumes that the block takes a request at
+  the first ``clk_reg`` edge after the core side has been idle for 18
+  ``clk_core`` cycles, which the specification does not promise.
 - Only the ``handover`` run writes a bank that is being shown and checks the
   new tile afterwards, so it alone would catch a tile write lost behind a
   raster read.
