@@ -209,6 +209,31 @@ $(STAMP)/eco_equiv.$(ECO_EQ_KEY): $(STAMP)/eco.$(ECO_KEY) $(STAMP)/synth.$(SYNTH
 	  test $$status -eq 0 || { echo "equivalence: exit $$status, not proved"; exit 1; }
 	@touch $@
 
+# Hand-off views of both revisions: GDS, abstract LEF, a Liberty view for
+# each corner (each written in a run of its own), netlist, SPEF and SDC
+HANDOFF_DIR := build/handoff
+
+define handoff_views
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	@echo "handoff: $(1) revision, logs in $(HANDOFF_DIR)/$(1)"
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) FLOW_HANDOFF_DIR=$(HANDOFF_DIR)/$(1) FLOW_HANDOFF_DB=$(2) FLOW_HANDOFF_SPEF=$(3) \
+	    FLOW_HANDOFF_PERIOD=$(4) FLOW_HANDOFF_CORNER=$$corner \
+	    $(call PNR_RUN,flow/handoff.tcl,$(HANDOFF_DIR)/$(1)/$$corner.log) > /dev/null 2>&1 || \
+	    { tail -20 $(HANDOFF_DIR)/$(1)/$$corner.log; exit 1; }; \
+	  grep -E "^handoff:" $(HANDOFF_DIR)/$(1)/$$corner.log; \
+	done
+	@cp $(5) $(HANDOFF_DIR)/$(1)/azores_mv.gds
+endef
+
+.PHONY: handoff
+
+handoff: $(STAMP)/gds.$(GDS_KEY) $(STAMP)/eco.$(ECO_KEY)
+	@rm -rf $(HANDOFF_DIR)
+	$(call handoff_views,base,$(BUILD)/6_final.odb,$(BUILD)/6_final.spef,11.561,$(BUILD)/6_final.gds)
+	$(call handoff_views,r90,$(ECO_DIR)/6_final.odb,$(ECO_DIR)/6_final.spef,11.111,$(ECO_DIR)/6_final.gds)
+	@ls $(HANDOFF_DIR)/base $(HANDOFF_DIR)/r90
+
 # The README's picture of the placed design: drawn at 2400 pixels, where the
 # cells still show, then halved (needs ImageMagick)
 doc-picture: place
