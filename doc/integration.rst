@@ -156,13 +156,24 @@ two clocks is held under 10 ns inside the block.
 Resets
 ------
 
-``rst_core_n`` and ``rst_reg_n`` are active low. You can assert them at any
-time, and release them at any time, because each is released inside the block
-through a synchronizer in every clock domain that it reaches. Both clocks must
-run while a reset is asserted. Keep each reset asserted for at least 40 ns
-(two ``clk_reg`` cycles), because ``rst_core_n`` is also synchronized into
-``clk_reg``. The block bounds the raw reset from its pin to every synchronizer
-to 10 ns.
+``rst_core_n`` and ``rst_reg_n`` are active low. You can assert and release
+them at any time and for any length of time. Inside the block each is caught
+at once and synchronized again in every clock domain that it reaches, so that
+it takes effect and ends on clock edges. Both clocks must run while a reset is
+asserted. At power-up, hold both resets low together for at least five
+``clk_reg`` cycles, because the register link to the core starts idle only
+when both domains have been in reset at the same time. The block bounds the
+raw reset from its pin to every catching flop to 10 ns.
+
+A core reset closes ``in_ready`` and ``out_valid`` at the second ``clk_core``
+edge after the pin falls, and opens ``in_ready`` at the fifth edge after it
+rises. A register-domain reset takes effect at the third ``clk_reg`` edge and
+ends at the fifth after the pin rises. Keep ``reg_req`` low until then.
+
+The block's hand-off views (``make handoff``) are written under
+``build/handoff`` for both revisions: GDS, abstract LEF, a Liberty view at the
+slow and at the fast corner, netlist, SPEF and SDC. Each Liberty view comes
+from a run with that corner alone loaded and without the SDC's driving cell.
 
 What a reset of one domain alone does at the ports is given in the Azores-MV
 interface specification, section Resets.

@@ -487,7 +487,9 @@ clocks must run while a reset is asserted. Each reset is caught at once and
 then passed through a two-flop synchronizer in every clock domain that it
 reaches, so that it takes effect, and ends, on clock edges of that domain. A
 pulse shorter than a clock cycle still gives a complete reset. The edge counts
-below grow by one when the reset port changes just before an edge.
+below grow by one when the reset port changes just before an edge. At
+power-up, both resets must be low together for at least five ``clk_reg``
+cycles.
 
 A core reset (``rst_core_n`` low):
 
