@@ -214,8 +214,8 @@ depending on the two clocks. Register writes and reads take effect in the
 order in which they are acknowledged.
 
 Once ``reg_ack`` has risen, the access is complete. ``reg_ack`` and
-``reg_rdata`` then hold until ``reg_req`` falls, a core reset
-included, and the access is never made again.
+``reg_rdata`` then hold until ``reg_req`` falls, even through a core
+reset, and the access is never made again.
 
 Register map
 ------------
