@@ -97,10 +97,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-[power]
-mode = "func"
-workload = "test=workload"
-
 # block share of the IR-drop limit, the chip grid takes the rest
 [[goal]]
 figure = "ir_drop_pct"

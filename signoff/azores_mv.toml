@@ -17,6 +17,10 @@ vars = { PERIOD = "11.561" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[power]
+mode = "func"
+workload = "test=workload"
+
 # Run the kit's main DRC rules at every run and leave the extra rules out, as
 # a release run of a block over 10,000 cells does; the extra rules alone took
 # over an hour on this die.

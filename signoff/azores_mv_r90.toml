@@ -18,6 +18,11 @@ vars = { PERIOD = "11.111" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The workload runs clk_core at the raised period.
+[power]
+mode = "func"
+workload = "test=workload +period_ns=11.111"
+
 # Only sizes, buffers and clones may change, never pins or the clock tree.
 [frozen]
 start = "build/flow/6_final.def"
