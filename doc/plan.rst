@@ -767,3 +767,27 @@ their design periods, then released, with every input at a fixed value.
 ``clk_core`` cycles after release. The check shows that the outputs are
 defined, not that every flop has a reset. ``make xcheck-selftest`` must fail
 on a copy of the RTL in which ``out_valid`` has no reset.
+
+Raised revision
+---------------
+
+The raised revision runs ``clk_core`` at 90 MHz (11.111 ns) with the RTL,
+netlist, pins, outline and clock tree of the base revision. Its timing ECO is
+a script on the routed database, ``make eco`` (``flow/eco.tcl``). It times the
+layout at 11.111 ns on the extracted wires with the base revision's
+constraints, and only where setup or hold misses does it repair, in at most
+two rounds. Each round takes the fill out, resizes and buffers with
+``repair_timing`` (0.05 ns of margin, at most 2% new buffers), legalizes,
+reroutes the touched nets incrementally, puts the fill back and extracts
+again. The script counts the cells added, removed and resized against the
+routed layout and writes the raised revision's database, DEF and SPEF under
+``build/eco/r90``, and ``make eco`` merges its GDS. ``make eco-equiv`` proves
+the ECO's netlist equal to the RTL after every ECO. The revision has its own
+sign-off configuration, ``signoff/azores_mv_r90.toml``, with the same limits,
+a ``[frozen]`` table that keeps ports, logic, clock tree, pins and outline, and
+goals of 11.111 ns and at most 4% of the cells changed.
+
+Every flow stage reports slack at both periods, so the base layout is built
+with the raised period in view. On the current layout the ECO found setup
++1.685 ns and hold +0.136 ns at 11.111 ns and changed no cell (run
+``eco-01-raised-revision``).
