@@ -472,6 +472,11 @@ Known weaknesses of the testbench:
 - No run reaches the register link's paths for a core reset that meets an
   acknowledge already taken, or for an acknowledge with a stale tag, so the
   tag comparison is exercised only with matching tags.
+- The sign-off command's coverage build fails when the simulator's C++ for
+  the bench's main process passes about 200,000 bytes, because it moves the
+  excess into a file of its own without the declarations that it needs. The
+  bench stays under that size (186,349 bytes), so a much longer bench needs
+  its main process split first.
 - The sweep of ``register_reset`` assumes that the block takes a request at
   the first ``clk_reg`` edge after the core side has been idle for 18
   ``clk_core`` cycles, which the specification does not promise.
