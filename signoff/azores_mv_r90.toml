@@ -23,6 +23,11 @@ sdc = ["constraints/shift.sdc"]
 mode = "func"
 workload = "test=workload +period_ns=11.111"
 
+# Run the kit's main DRC rules and leave the extra rules out, as the base
+# revision does for a block over 10,000 cells.
+[decks]
+extra_rules = false
+
 # Only sizes, buffers and clones may change, never pins or the clock tree.
 [frozen]
 start = "build/flow/6_final.def"
