@@ -67,3 +67,9 @@ min = 2.0
 [[goal]]
 figure = "macro_area_um2"
 min = 6690000.0
+
+# outline at RTL freeze: 52% starting utilization of the frozen cell area
+# and the macros, 7898.88 x 1840.86 um die
+[[goal]]
+figure = "die_area_um2"
+max = 14541000.0
