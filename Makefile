@@ -60,7 +60,7 @@ FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC_FILE) FLOW_NETLIST=$(BUILD)/synth
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
   --scan $(BUILD)/reports/scan_chains.txt --lef $(LEF_FILES)
 
-.PHONY: synth floorplan place cts groute route gds ci-flow equiv check-floorplan check-tools ci doc-picture check-floorplan-selftest clean-flow
+.PHONY: synth floorplan place cts groute route gds ci-flow equiv check-floorplan check-tools ci doc-picture check-floorplan-selftest check-frozen-floorplan-selftest clean-flow
 
 synth: $(STAMP)/synth.$(SYNTH_KEY)
 floorplan: $(STAMP)/floorplan.$(FLOOR_KEY)
@@ -153,6 +153,20 @@ check-floorplan-selftest: place
 	  status=$$?; grep -E "FAIL|bank 4" $(BUILD)/selftest/check.log; \
 	  if [ $$status -eq 0 ]; then echo "selftest: the check passed a rotated bank"; exit 1; fi
 	@echo "selftest: the floorplan check failed on the rotated bank, as it must"
+
+# The comparison with the ECO's start must fail when one bank has moved by a
+# single site.
+check-frozen-floorplan-selftest: place
+	@mkdir -p $(BUILD)/selftest
+	@awk '/ g_bank\\\[4\\\]\.u_bank_slice\.u_tile_sram\.u_macro / && match($$0, /FIXED \( [0-9]+/) { \
+	  x = substr($$0, RSTART + 8, RLENGTH - 8); $$0 = substr($$0, 1, RSTART + 7) (x + 480) substr($$0, RSTART + RLENGTH) } {print}' \
+	  $(BUILD)/3_place.def > $(BUILD)/selftest/moved.def
+	@! cmp -s $(BUILD)/3_place.def $(BUILD)/selftest/moved.def || { echo "selftest: bank 4 was not moved"; exit 1; }
+	@$(CHECK_FLOORPLAN) --def $(BUILD)/selftest/moved.def --same-as $(BUILD)/3_place.def > $(BUILD)/selftest/frozen.log 2>&1; \
+	  status=$$?; grep -E "FAIL|bank\\[4\\]" $(BUILD)/selftest/frozen.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "FAIL frozen" $(BUILD)/selftest/frozen.log; then \
+	    echo "selftest: the frozen floorplan check passed a moved bank"; exit 1; fi
+	@echo "selftest: the frozen floorplan check failed on the moved bank, as it must"
 
 # The checker refuses inputs in its own folder and paths through links, so
 # it runs in the real folder with its inputs one folder below.
@@ -316,7 +330,8 @@ xcheck-selftest:
 # make signoff rebuilds the level from a clean checkout to GDS, runs the
 # sign-off command on it, and then the project's own checks that the command
 # doesn't make: scan shift and the four-state reset check on the routed
-# netlist, the floorplan targets on the routed layout and the SRAM clock
+# netlist, the floorplan targets on both routed layouts, the raised
+# revision's macros and pins against the base layout, and the SRAM clock
 # advance of the routed tree.
 
 SIGNOFF_OUT := build/signoff/azores_mv
@@ -343,10 +358,11 @@ signoff-r90: eco eco-equiv
 	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" $(SIGNOFF_R90_OUT).log; \
 	  echo "signoff: exit $$status"
 
-signoff-own: gds
+signoff-own: gds eco
 	@$(MAKE) --no-print-directory scan-sim SCANSIM_NETLIST=$(BUILD)/6_final.v
 	@$(MAKE) --no-print-directory xcheck SCANSIM_NETLIST=$(BUILD)/6_final.v
 	@$(CHECK_FLOORPLAN) --def $(BUILD)/6_final.def
+	@$(CHECK_FLOORPLAN) --def $(ECO_DIR)/6_final.def --same-as $(BUILD)/6_final.def
 	@$(MAKE) --no-print-directory check-sram-advance
 
 check-sram-advance:

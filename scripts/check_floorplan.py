@@ -72,6 +72,7 @@ def read_def(path):
             llx, lly, urx, ury = (float(v) for v in shape.groups())
             pin['x'], pin['y'] = x / scale, y / scale
             pin['low'], pin['high'] = (y + lly) / scale, (y + ury) / scale
+            pin['shape'] = tuple(v / scale for v in (x + llx, y + lly, x + urx, y + ury))
         design['pins'][unescape(found.group(1))] = pin
 
     nets = re.search(r'^NETS \d+ ;(.*?)^END NETS', text, re.S | re.M)
@@ -102,12 +103,33 @@ def box(component, sizes):
     return component['x'], component['y'], component['x'] + width, component['y'] + height
 
 
+def pin_rules(banks, sizes, settings, die):
+    """Each interface as (port pattern, edge, west end, east end, name), in um from the tile banks."""
+    banks = list(banks)
+    west_columns = sorted({round(c['x'], 2) for c in banks})
+    middle = len(west_columns) // 2
+    gap_west = west_columns[middle - 1] + sizes[settings['tile_master']][0] if west_columns else 0
+    gap_east = west_columns[middle] if west_columns else 0
+    bank_east = max(box(c, sizes)[2] for c in banks) if banks else 0
+    east_zone = bank_east + settings['macro_halo_x']
+    span = settings['input_link_span']
+    return [
+        (r'in_.*', 'north', span[0], span[1], 'input link'),
+        (r'clk_core|rst_core_n', 'north', gap_west, gap_east, 'core clock and reset'),
+        (r'scan_.*', 'north', east_zone, die[2], 'test ports'),
+        (r'out_.*', 'south', east_zone, die[2], 'output link'),
+        (r'reg_.*|clk_reg|rst_reg_n', 'south', east_zone, die[2], 'register port'),
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--settings', required=True)
     parser.add_argument('--scan', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
+    parser.add_argument('--same-as', dest='base_def',
+                        help='a layout whose outline, macros and pins this one must keep')
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}")
@@ -210,19 +232,7 @@ def main():
     check.report('keepouts', not faults, f"{len(faults)} cells within {halo_x:.0f} x {halo_y:.0f} um of a macro", faults)
 
     # pins by interface, long edges only
-    west_columns = sorted({round(c['x'], 2) for c in banks.values()})
-    middle = len(west_columns) // 2
-    gap_west = west_columns[middle - 1] + sizes[tile_master][0] if west_columns else 0
-    gap_east = west_columns[middle] if west_columns else 0
-    east_zone = bank_east + halo_x
-    span = settings['input_link_span']
-    rules = [
-        (r'in_.*', 'north', span[0], span[1], 'input link'),
-        (r'clk_core|rst_core_n', 'north', gap_west, gap_east, 'core clock and reset'),
-        (r'scan_.*', 'north', east_zone, die[2], 'test ports'),
-        (r'out_.*', 'south', east_zone, die[2], 'output link'),
-        (r'reg_.*|clk_reg|rst_reg_n', 'south', east_zone, die[2], 'register port'),
-    ]
+    rules = pin_rules(banks.values(), sizes, settings, die)
     signal_layers = {'Metal2', 'Metal3', 'Metal4', 'Metal5'}
     faults = []
     counts = dict.fromkeys([rule[4] for rule in rules], 0)
@@ -305,6 +315,36 @@ def main():
     check.report('scan', not faults, f"{len(chains)} chains, clk_core lengths "
                  f"{min(core_lengths, default=0)}-{max(core_lengths, default=0)}, "
                  f"clk_reg {chains.get(reg_chain, {}).get('length', 0)}, {scan_flops} scan flops", faults)
+
+    # frozen floorplan: outline, macros and pins as in the layout that the ECO started from
+    if args.base_def:
+        print(f"check_floorplan: reading {args.base_def}")
+        base = read_def(args.base_def)
+        faults = []
+        if base['die'] != design['die']:
+            faults.append(f"die {design['die']} differs from {base['die']}")
+        base_macros = {name: c for name, c in base['components'].items()
+                       if c['master'] and c['master'].startswith('RM_')}
+        for name in sorted(set(base_macros) | set(macros)):
+            if name not in macros or name not in base_macros:
+                faults.append(f"macro {name} is only in {'the base' if name in base_macros else 'this layout'}")
+                continue
+            fields = ('master', 'x', 'y', 'orient', 'status')
+            if any(macros[name][field] != base_macros[name][field] for field in fields):
+                was = ' '.join(str(base_macros[name][field]) for field in fields)
+                now = ' '.join(str(macros[name][field]) for field in fields)
+                faults.append(f"macro {name} is {now}, was {was}")
+        for name in sorted(set(base['pins']) | set(design['pins'])):
+            if name not in design['pins'] or name not in base['pins']:
+                faults.append(f"pin {name} is only in {'the base' if name in base['pins'] else 'this layout'}")
+                continue
+            fields = ('use', 'layers', 'shape')
+            if any(design['pins'][name].get(field) != base['pins'][name].get(field) for field in fields):
+                now = ' '.join(str(design['pins'][name].get(field)) for field in fields)
+                was = ' '.join(str(base['pins'][name].get(field)) for field in fields)
+                faults.append(f"pin {name} is {now}, was {was}")
+        check.report('frozen', not faults, f"{len(base_macros)} macros and {len(base['pins'])} pins against "
+                     f"{args.base_def}", faults)
 
     if check.failures:
         print(f"check_floorplan: FAILED, {check.failures} checks")

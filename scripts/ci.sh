@@ -43,6 +43,7 @@ step signoff-function signoff_step "$out/signoff-function" signoff/azores_mv.tom
   --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
 step flow make ci-flow
 step floorplan-selftest make check-floorplan-selftest
+step frozen-floorplan-selftest make check-frozen-floorplan-selftest
 step scan-shift make scan-sim
 step scan-shift-selftest make scan-sim-selftest
 step reset-xcheck make xcheck
