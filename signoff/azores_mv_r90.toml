@@ -28,9 +28,10 @@ workload = "test=workload +period_ns=11.111"
 [decks]
 extra_rules = false
 
-# Only sizes, buffers and clones may change, never pins or the clock tree.
+# The ECO starts from the routed database of the base revision. Only sizes,
+# buffers and clones may change, never pins or the clock tree.
 [frozen]
-start = "build/flow/6_final.def"
+start = "build/flow/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 [[goal]]
