@@ -240,13 +240,60 @@ define handoff_views
 	@cp $(5) $(HANDOFF_DIR)/$(1)/azores_mv.gds
 endef
 
-.PHONY: handoff
+# Pin order of each revision for the neighbours, from its routed DEF, and
+# the check that both revisions keep it
+PIN_ORDER := python3 scripts/pin_order.py
+PIN_ORDER_INPUTS := --settings flow/settings.tcl --lef $(LEF_FILES)
+
+.PHONY: handoff handoff-pins-selftest
 
 handoff: $(STAMP)/gds.$(GDS_KEY) $(STAMP)/eco.$(ECO_KEY)
 	@rm -rf $(HANDOFF_DIR)
 	$(call handoff_views,base,$(BUILD)/6_final.odb,$(BUILD)/6_final.spef,11.561,$(BUILD)/6_final.gds)
 	$(call handoff_views,r90,$(ECO_DIR)/6_final.odb,$(ECO_DIR)/6_final.spef,11.111,$(ECO_DIR)/6_final.gds)
+	@$(PIN_ORDER) write $(PIN_ORDER_INPUTS) --def $(BUILD)/6_final.def --out $(HANDOFF_DIR)/base
+	@$(PIN_ORDER) write $(PIN_ORDER_INPUTS) --def $(ECO_DIR)/6_final.def --out $(HANDOFF_DIR)/r90
+	@$(PIN_ORDER) check $(PIN_ORDER_INPUTS) --revision base $(BUILD)/6_final.def $(HANDOFF_DIR)/base \
+	  --revision r90 $(ECO_DIR)/6_final.def $(HANDOFF_DIR)/r90
 	@ls $(HANDOFF_DIR)/base $(HANDOFF_DIR)/r90
+
+# Write the pin order of a broken copy of the raised revision's DEF ($(1))
+# and require exit 1 with every fault in $(2) named.
+PINS_SELFTEST_DIR := build/selftest/pins
+
+define pins_selftest
+@! cmp -s $(ECO_DIR)/6_final.def $(PINS_SELFTEST_DIR)/$(1).def || { echo "selftest: $(1).def is not broken"; exit 1; }
+@$(PIN_ORDER) write $(PIN_ORDER_INPUTS) --def $(PINS_SELFTEST_DIR)/$(1).def --out $(PINS_SELFTEST_DIR)/$(1) \
+  > $(PINS_SELFTEST_DIR)/$(1).log 2>&1 || { tail -5 $(PINS_SELFTEST_DIR)/$(1).log; exit 1; }
+@$(PIN_ORDER) check $(PIN_ORDER_INPUTS) --revision base $(BUILD)/6_final.def $(PINS_SELFTEST_DIR)/base \
+  --revision r90 $(PINS_SELFTEST_DIR)/$(1).def $(PINS_SELFTEST_DIR)/$(1) >> $(PINS_SELFTEST_DIR)/$(1).log 2>&1; \
+  status=$$?; grep -E "^  |FAIL|PASS" $(PINS_SELFTEST_DIR)/$(1).log; \
+  for fault in $(2); do \
+    grep -qF "$$fault" $(PINS_SELFTEST_DIR)/$(1).log || { echo "selftest: no fault '$$fault'"; exit 1; }; \
+  done; \
+  if [ $$status -ne 1 ]; then echo "selftest: the pin order check gave exit $$status on $(1).def"; exit 1; fi
+endef
+
+# sed address of one pin's statement in the PINS section
+PINS_IN_DEF = /^PINS /,/^END PINS/{/^    - $(1) /,/PLACED/
+PINS_PLACE := PLACED \( -?[0-9]+ -?[0-9]+ \)
+
+handoff-pins-selftest:
+	@test -f $(BUILD)/6_final.def -a -f $(ECO_DIR)/6_final.def || { echo "selftest: a routed DEF is missing"; exit 1; }
+	@rm -rf $(PINS_SELFTEST_DIR)
+	@mkdir -p $(PINS_SELFTEST_DIR)
+	@$(PIN_ORDER) write $(PIN_ORDER_INPUTS) --def $(BUILD)/6_final.def --out $(PINS_SELFTEST_DIR)/base
+	@sed -E '$(call PINS_IN_DEF,in_data\[5\])s/$(PINS_PLACE)/PLACED ( 100 920000 )/}' \
+	  $(ECO_DIR)/6_final.def > $(PINS_SELFTEST_DIR)/west.def
+	$(call pins_selftest,west,'in_data[5] at (0.100, 920.000) is on the west edge')
+	@third=$$(sed -nE '$(call PINS_IN_DEF,in_data\[3\])s/.*PLACED \( (-?[0-9]+ -?[0-9]+) \).*/\1/p}' $(ECO_DIR)/6_final.def); \
+	  seventh=$$(sed -nE '$(call PINS_IN_DEF,in_data\[7\])s/.*PLACED \( (-?[0-9]+ -?[0-9]+) \).*/\1/p}' $(ECO_DIR)/6_final.def); \
+	  test -n "$$third" -a -n "$$seventh" || { echo "selftest: in_data[3] or in_data[7] not found"; exit 1; }; \
+	  sed -E "$(call PINS_IN_DEF,in_data\[3\])s/$(PINS_PLACE)/PLACED ( $$seventh )/}; \
+	    $(call PINS_IN_DEF,in_data\[7\])s/$(PINS_PLACE)/PLACED ( $$third )/}" \
+	  $(ECO_DIR)/6_final.def > $(PINS_SELFTEST_DIR)/swap.def
+	$(call pins_selftest,swap,'in_data[3] differs' 'in_data[7] differs')
+	@echo "selftest: the pin order check failed on a pin moved onto the west edge and on two exchanged pins, as it must"
 
 # The README's picture of the placed design: drawn at 2400 pixels, where the
 # cells still show, then halved (needs ImageMagick)
@@ -377,3 +424,4 @@ check-sram-advance-selftest:
 	  status=$$?; grep -E "FAIL" $(BUILD)/selftest/sram_advance.log; \
 	  if [ $$status -ne 1 ]; then echo "selftest: the advance check passed a late SRAM clock"; exit 1; fi
 	@echo "selftest: the SRAM advance check failed on a late SRAM clock, as it must"
+

@@ -51,6 +51,54 @@ each bus runs from bit 0 upwards.
 The exact pin positions are in the block's LEF and DEF, which are written for
 both revisions from the same pin placement.
 
+Pin order
+---------
+
+``make handoff`` writes the pin order of each revision from its routed DEF,
+into the revision's folder beside its other views (``build/handoff/base`` and
+``build/handoff/r90``). ``pins_north.tsv`` is the edge that faces the receive
+engine, and ``pins_south.tsv`` the edge that faces the encoder and control
+processor. Each file lists every signal pin of its edge from the west end, one
+pin a line, in tab-separated columns below a header line. The first line is a
+comment with the command that wrote the file. Do not edit the files, but write
+them again with ``make handoff``. Because both revisions have the same pins, a
+``diff`` of their files shows that first line alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - column
+     - content
+   * - ``order``
+     - place along the edge, counted from 1 at the west end
+   * - ``pin``
+     - port name
+   * - ``bus``, ``bit``
+     - bus name and bit (``-`` for a single-bit port, whose bus is its name)
+   * - ``edge``
+     - the die edge that the pin touches (``north`` or ``south``)
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape in um from the die's lower left corner
+   * - ``layer``
+     - metal layer of the pin shape
+   * - ``width_um``
+     - width of the pin shape along the edge in um
+   * - ``direction``
+     - ``input`` or ``output``, seen from the block
+   * - ``interface``
+     - the group of the pin in the table above
+
+After writing the files, ``make handoff`` checks them against each other and
+against each revision's DEF. The check fails and names each fault when a pin's
+edge, order, position, layer or width differs between the revisions, when a
+pin lies on the west or east edge, or when it lies outside its group's
+stretch of edge. These stretches are derived from the placed tile banks in the
+same way as in the floorplan check. A missing file, a line that can't be read
+and a signal pin of the DEF that no file lists also fail the check.
+``make handoff-pins-selftest`` shows the check failing on a pin moved onto the
+west edge and on two exchanged pins.
+
 Port timing
 -----------
 
