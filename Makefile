@@ -425,3 +425,21 @@ check-sram-advance-selftest:
 	  if [ $$status -ne 1 ]; then echo "selftest: the advance check passed a late SRAM clock"; exit 1; fi
 	@echo "selftest: the SRAM advance check failed on a late SRAM clock, as it must"
 
+# Cell census of the routed layout: instances by kind, and the registers of
+# each unit by clock gate and load enable. It fails when an instance fits no
+# kind or the kinds miss an instance.
+CENSUS_DB ?= $(BUILD)/6_final.odb
+CENSUS_REPORT ?= $(BUILD)/reports/cell_census.txt
+
+.PHONY: cell-census
+
+cell-census:
+	@test -f $(CENSUS_DB) || { echo "cell-census: no database at $(CENSUS_DB)"; exit 1; }
+	@mkdir -p $(dir $(CENSUS_REPORT))
+	@rm -f $(CENSUS_REPORT)
+	@echo "cell-census: $(CENSUS_DB), log $(CENSUS_REPORT:.txt=.log)"
+	@$(FLOW_ENV) FLOW_CENSUS_DB=$(CENSUS_DB) FLOW_CENSUS_REPORT=$(CENSUS_REPORT) \
+	  $(call PNR_RUN,flow/cell_census.tcl,$(CENSUS_REPORT:.txt=.log)) > /dev/null 2>&1; status=$$?; \
+	  grep -E "^census:" $(CENSUS_REPORT:.txt=.log); \
+	  test -f $(CENSUS_REPORT) && sed -n -e '/^Instances by kind/,/^(cells/p' -e '/^Registers by unit/,/^registers whose/p' $(CENSUS_REPORT); \
+	  test $$status -eq 0
