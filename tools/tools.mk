@@ -28,6 +28,10 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash 
 # The congestion map needs openroad's window, drawn off screen.
 MAP_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(THREADS) -no_splash -log $(2) $(1)
 
+# The sign-off command reads no database of the layout tool's newer schema,
+# so openroad writes the ECO's start again from its DEF.
+START_DB_RUN = openroad -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+
 # GDS merge: KLayout in batch mode with the flow's merge script
 GDS_EXE := klayout
 GDS_RUN = $(GDS_EXE) -zz -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) \
