@@ -188,9 +188,10 @@ $(STAMP)/equiv.$(EQ_KEY): $(STAMP)/place.$(PLACE_KEY)
 	@touch $@
 
 # Timing ECO of the raised revision on the routed database, with its own
-# layout, GDS and equivalence proof of the netlist that it leaves
+# layout, GDS and equivalence proof of the netlist that it leaves, and its
+# start as a database that the frozen comparison reads
 ECO_DIR := build/eco/r90
-ECO_KEY := $(call content_key,flow/eco.tcl flow/settings.tcl flow/setup.tcl flow/clocks.tcl tools/tools.mk,$(GDS_KEY))
+ECO_KEY := $(call content_key,flow/eco.tcl flow/eco_start.tcl flow/settings.tcl flow/setup.tcl flow/clocks.tcl tools/tools.mk,$(GDS_KEY))
 ECO_EQ_KEY := $(call content_key,flow/eq_netlist.tcl $(EQ_JOB),$(ECO_KEY))
 
 .PHONY: eco eco-equiv
@@ -204,6 +205,8 @@ $(STAMP)/eco.$(ECO_KEY): $(STAMP)/gds.$(GDS_KEY)
 	@echo "eco: raised revision, log $(ECO_DIR)/eco.log"
 	@$(FLOW_ENV) FLOW_ECO_DIR=$(ECO_DIR) $(call PNR_RUN,flow/eco.tcl,$(ECO_DIR)/eco.log) > /dev/null 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -E "^eco:" $(ECO_DIR)/eco.log
+	@$(FLOW_ENV) FLOW_ECO_DIR=$(ECO_DIR) $(call START_DB_RUN,flow/eco_start.tcl,$(ECO_DIR)/start.log) > /dev/null 2>&1 || { tail -20 $(ECO_DIR)/start.log; exit 1; }
+	@grep -E "^eco:" $(ECO_DIR)/start.log
 	@$(call GDS_RUN,$(ECO_DIR)/6_final.def,$(ECO_DIR)/6_final.gds) > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 	@grep -E "^gds:" $(ECO_DIR)/gds.log
 	@touch $@

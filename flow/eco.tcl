@@ -14,6 +14,10 @@ set eco_buffer_percent 2
 
 read_corner_libraries
 read_db $build_dir/6_final.odb
+
+# Keep the start as read, for the frozen comparison at sign-off
+write_def $eco_dir/start.def
+
 set ::clock_tree_built 1
 read_constraints $raised_period
 set_propagated_clock [all_clocks]

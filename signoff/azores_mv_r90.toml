@@ -28,10 +28,11 @@ workload = "test=workload +period_ns=11.111"
 [decks]
 extra_rules = false
 
-# The ECO starts from the routed database of the base revision. Only sizes,
-# buffers and clones may change, never pins or the clock tree.
+# The ECO's start is the base revision's routed database, as the ECO read it,
+# written again in the schema that this command reads. Only sizes, buffers
+# and clones may change, never pins or the clock tree.
 [frozen]
-start = "build/flow/6_final.odb"
+start = "build/eco/r90/start.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 [[goal]]
