@@ -446,3 +446,26 @@ cell-census:
 	  grep -E "^census:" $(CENSUS_REPORT:.txt=.log); \
 	  test -f $(CENSUS_REPORT) && sed -n -e '/^Instances by kind/,/^(cells/p' -e '/^Registers by unit/,/^registers whose/p' $(CENSUS_REPORT); \
 	  test $$status -eq 0
+
+# Worst path of each group in both revisions' sign-off runs, and the full
+# report of each on the sign-off parasitics, one corner loaded at a time
+PATHS_DIR := build/paths
+
+define path_reports
+	@awk -F'\t' -v run=$(1) -v check=$(2) 'NR > 1 && $$2 == run && $$3 ~ check {print $$1 "\t" $$5 "\t" $$6}' \
+	  $(PATHS_DIR)/worst_paths.tsv > $(PATHS_DIR)/$(1)_$(2).list
+	@$(FLOW_ENV) FLOW_PATHS_DB=$(3) FLOW_PATHS_SPEF=$(4)/parasitics/$(5).spef FLOW_PATHS_PERIOD=$(6) \
+	  FLOW_PATHS_CORNER=$(2) FLOW_PATHS_LIST=$(PATHS_DIR)/$(1)_$(2).list FLOW_PATHS_OUT=$(PATHS_DIR)/$(1)_$(2).txt \
+	  $(call PNR_RUN,flow/path_report.tcl,$(PATHS_DIR)/$(1)_$(2).log) > /dev/null 2>&1 || { tail -20 $(PATHS_DIR)/$(1)_$(2).log; exit 1; }
+	@echo "paths: $(PATHS_DIR)/$(1)_$(2).txt, $$(grep -c '^== ' $(PATHS_DIR)/$(1)_$(2).txt) groups"
+endef
+
+.PHONY: worst-paths
+
+worst-paths:
+	@mkdir -p $(PATHS_DIR)
+	@python3 scripts/worst_paths.py base=$(SIGNOFF_OUT) r90=$(SIGNOFF_R90_OUT) > $(PATHS_DIR)/worst_paths.tsv
+	$(call path_reports,base,slow,$(BUILD)/6_final.odb,$(SIGNOFF_OUT),slow_1p08V_125C,11.561)
+	$(call path_reports,base,fast,$(BUILD)/6_final.odb,$(SIGNOFF_OUT),fast_1p32V_m40C,11.561)
+	$(call path_reports,r90,slow,$(ECO_DIR)/6_final.odb,$(SIGNOFF_R90_OUT),slow_1p08V_125C,11.111)
+	$(call path_reports,r90,fast,$(ECO_DIR)/6_final.odb,$(SIGNOFF_R90_OUT),fast_1p32V_m40C,11.111)
