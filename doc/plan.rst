@@ -319,6 +319,96 @@ crosses to ``clk_core`` and the acknowledge level back through a ``sync_2ff``
 each. The request register, the tag and the return data are taken only while
 the synchronized level that qualifies them is high.
 
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates stand only where the RTL instantiates ``clk_gate``, since
+synthesis infers none. The routed layout has 28 of them, and 4,049 of its
+8,345 registers (48.5%) are clocked through one. The table gives each unit's
+share as ``make cell-census`` counted it on the routed layout of run
+``route-04-reset-rework``. A register counts as enable-loaded when its D input
+equals its Q while one net of its input cone holds one value, which is the
+form that ``if (enable) q <= d`` takes after synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - behind a gate
+     - share
+     - enable-loaded, no gate
+   * - ``u_line_input``
+     - 612
+     - 0
+     - 0%
+     - 575
+   * - ``u_hfilter``
+     - 867
+     - 867
+     - 100%
+     - 0
+   * - ``u_vaccum``
+     - 644
+     - 644
+     - 100%
+     - 0
+   * - ``u_tile_writer``
+     - 401
+     - 0
+     - 0%
+     - 341
+   * - each of the 12 bank slices
+     - 218
+     - 64
+     - 29.4%
+     - 139
+   * - ``u_compositor``
+     - 1,892
+     - 768
+     - 40.6%
+     - 861
+   * - ``u_reg_port``
+     - 166
+     - 0
+     - 0%
+     - 146
+   * - ``u_reg_bank_west``
+     - 916
+     - 845
+     - 92.2%
+     - 11
+   * - ``u_reg_bank_east``
+     - 226
+     - 157
+     - 69.5%
+     - 8
+   * - ``u_core_reset``
+     - 5
+     - 0
+     - 0%
+     - 0
+   * - total
+     - 8,345
+     - 4,049
+     - 48.5%
+     - 3,610
+
+The requirements ask for clock gating throughout, and this RTL does not meet
+that. ``u_line_input``, ``u_tile_writer`` and ``u_reg_port`` have
+enable-loaded registers and no gate at all, and the bank slices and the
+compositor leave most of theirs outside their gates. Inside ``u_hfilter``,
+682 registers keep a hold multiplexer behind their gate. These are candidates
+for a later power job. The RTL is frozen for both revisions, so nothing was
+changed for them here.
+
+The same census finds cells that serve little. One tie cell holds each of
+the 2,202 SRAM BIST pins, because design repair splits the ties, 73
+repair buffers carry a tie's constant to 91 pins, 1,539 repair repeaters feed
+exactly one other repair repeater (974 of them inverter pairs), and 6 of the 7
+scan output buffers drive a port buffer directly. These are candidates for a
+later area job, and were left as they are.
+
 Memories
 --------
 
