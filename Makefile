@@ -377,20 +377,24 @@ xcheck-selftest:
 
 # Sign-off
 #
-# make signoff rebuilds the level from a clean checkout to GDS, runs the
-# sign-off command on it, and then the project's own checks that the command
-# doesn't make: scan shift and the four-state reset check on the routed
-# netlist, the floorplan targets on both routed layouts, the raised
-# revision's macros and pins against the base layout, and the SRAM clock
-# advance of the routed tree.
+# make signoff rebuilds both revisions from a clean checkout to GDS, the ECO
+# and the hand-off views included, runs the sign-off command on each, and
+# then the project's own checks that the command doesn't make: scan shift and
+# the four-state reset check on the routed netlist, the floorplan targets on
+# both routed layouts, the raised revision's macros and pins against the base
+# layout, the SRAM clock advance of the routed tree and the cell census. The
+# pin order check runs with the hand-off views. The two sign-off runs are
+# independent, so make -j2 signoff runs them side by side.
 
 SIGNOFF_OUT := build/signoff/azores_mv
 SIGNOFF_R90_OUT := build/signoff/azores_mv_r90
 
 .PHONY: signoff signoff-base signoff-r90 signoff-own check-sram-advance check-sram-advance-selftest
 
-signoff: signoff-base signoff-r90
+signoff: signoff-base signoff-r90 handoff
 	@$(MAKE) --no-print-directory signoff-own
+	@$(MAKE) --no-print-directory cell-census
+	@$(MAKE) --no-print-directory worst-paths
 	@grep -Eq "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_OUT).log || { echo "signoff: the base verdict is neither PASS nor OPEN"; exit 1; }
 	@grep -Eq "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_R90_OUT).log || { echo "signoff: the raised verdict is neither PASS nor OPEN"; exit 1; }
 
