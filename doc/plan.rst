@@ -495,16 +495,25 @@ case differs from the generator's output.
        meet the reset in flight, a few cycles before their acknowledge,
        raised while it is asserted, and acknowledged with ``reg_req`` still
        high. Beats are counted on both links, and the background is shown
-       until each flow's first tile after the reset.
+       until each flow's first tile after the reset. At the end a 1 ns pulse
+       is stepped in 1/64 of a ``clk_reg`` cycle across the acknowledge of a
+       write and of a read in turn, from five cycles before the acknowledge
+       of a plain write until a pulse comes after ``reg_ack`` has fallen (450
+       pulses). An access acknowledged before the core reset ends must have
+       been made before it, so the write is undone and the read returns the
+       old value. Any other access must have been made after it. ``reg_ack``
+       must rise once for each access.
      - DR-2, DR-4, DR-5, DR-12, DR-13
    * - ``register_reset``
      - Register-domain resets with a read or a write in flight, one to five
-       cycles before an acknowledge, and swept over a write from its request
-       to its acknowledge in sixteenths of a cycle. The address and data on
-       the port change as the reset falls. ``reg_req`` stays low until the
-       reset has ended, and the access raised in the first cycle after that
-       must be served normally. In test mode, pulses on both reset ports
-       change no register, stop no access and do not interrupt the video.
+       cycles before an acknowledge, and swept over a write in sixteenths of
+       a cycle from the rise of ``reg_req`` until a reset comes after
+       ``reg_ack`` has fallen, so the window follows the access's own timing.
+       The address and data on the port change as the reset falls.
+       ``reg_req`` stays low until the reset has ended, and the access raised
+       in the first cycle after that must be served normally. In test mode,
+       pulses on both reset ports change no register, stop no access and do
+       not interrupt the video.
      - DR-3, DR-11
    * - ``sram_pairs``
      - Every ordered pair of flows back to back, so that luma and chroma of
@@ -550,26 +559,62 @@ ports must be closed from the second ``clk_core`` edge after ``rst_core_n``
 falls until ``in_ready`` rises at the fifth after it rises, and ``reg_ack``
 must be low from the third ``clk_reg`` edge after ``rst_reg_n`` falls.
 
+The file ``tb/vaccum_bypass_check.sv`` binds an assertion to the
+accumulator. At every ``clk_core`` edge out of reset at which the add stage
+holds a luma or a chroma read, that component's bypass must select nothing.
+The bypass registers also load in idle cycles, where a stale position often
+matches, so they are checked only with a read. The sign-off command builds the
+bench without this file, because its design check refuses a bench that reaches
+inside ``dut``, so ``make bench-bypass`` runs every bench run in the simulator
+with the file bound in, in CI. In the ``workload`` run it checked 124,453
+edges, 72,192 of them with a read at the add stage, and no read took the
+bypass in any run. ``make bench-bypass-selftest`` shows the assertion firing
+on a copy of the RTL whose luma bypass matches every position.
+
 The power-up reset is applied twice. With every flop starting at 0 in a
 two-state simulation, the synchronized reset only falls at its second
 assertion, and flops behind clock gates need that edge.
 
 Known weaknesses of the testbench:
 
-- Three of the thirty mutants of the sign-off draw survive, all in the
-  accumulator's same-address bypass or the registers that feed it, which
-  legal traffic never selects (see Memories).
-- No run reaches the register link's paths for a core reset that meets an
-  acknowledge already taken, or for an acknowledge with a stale tag, so the
-  tag comparison is exercised only with matching tags.
+- Three of the thirty mutants of the sign-off draw survive, in the
+  accumulator's same-address bypass and the registers that feed it
+  (``chroma_word_3`` without its reset, bit 0 of ``flow_3`` stuck at 0 in
+  ``match``, bit 5 of ``x_4`` inverted). The bypass check confirms in every
+  bench run that legal traffic never selects the bypass (see Memories).
+  Eight runs on copies of the RTL with either of the two ``match`` mutants
+  found no read that took the bypass, because their false matches never
+  meet a read either.
+- The register link's branch for an acknowledge seen while it flushes after
+  a core reset and its stale-tag branch (``LINK_CHECK`` to ``LINK_STALE``)
+  are never taken, and no stimulus at the stated clock frequencies can take
+  them in a zero-delay simulation. The core is reset at the third
+  ``clk_core`` edge after ``rst_core_n`` falls (C3), before the link
+  withdraws the request at the third ``clk_reg`` edge (E3), so no
+  acknowledge from before the reset is left. The core can serve the
+  withdrawn request once more only after a pulse that lies between a
+  ``clk_reg`` edge and a ``clk_core`` edge less than 2.2 ns after it (at
+  86.5 MHz). It then leaves reset at C5, takes the request at C8 and
+  acknowledges at C11, which ``u_ack_sync`` passes to the link at E8. The
+  link is then idle, between the end of the flush and the next request.
+  The branches guard against a synchronizer that resolves a cycle late, which
+  a simulation does not model. The ``core_reset`` run also passes with the
+  tag comparison removed, and a run with ``clk_reg`` at 28 ns, outside the
+  specification, did take the flush branch.
+- A core reset can make the withdrawn access a second time, as above, before
+  the link makes it again. The testbench sees only the register's value, so
+  it cannot tell an access made twice from one made once. The interface
+  specification, section Resets, states the case, and a write of ones to
+  ``STATUS`` made twice can clear a flag set between the two. Removing the
+  double access is a candidate for a later RTL change.
 - The sign-off command's coverage build fails when the simulator's C++ for
-  the bench's main process passes about 200,000 bytes, because it moves the
-  excess into a file of its own without the declarations that it needs. The
-  bench stays under that size (186,349 bytes), so a much longer bench needs
-  its main process split first.
-- The sweep of ``register_reset`` assumes that the block takes a request at
-  the first ``clk_reg`` edge after the core side has been idle for 18
-  ``clk_core`` cycles, which the specification does not promise.
+  one of the bench's processes passes about 200,000 bytes, because it moves
+  the excess into a file of its own without the declarations that it needs.
+  The two sweeps therefore run in processes of their own, and the main
+  process stays under that size (188,721 bytes in the coverage build).
+- The sweep of ``register_reset`` expects an abandoned write to land once a
+  ``clk_reg`` edge has seen ``reg_req``. That holds only while the core side
+  is idle, so the sweep waits 18 ``clk_core`` cycles before each request.
 - Only the ``handover`` run writes a bank that is being shown and checks the
   new tile afterwards, so it alone would catch a tile write lost behind a
   raster read.

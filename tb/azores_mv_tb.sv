@@ -42,6 +42,8 @@ module azores_mv_tb;
   localparam int OP_SCAN_MODE = 15;
   localparam int OP_TEST_RESET = 16;
   localparam int OP_RESET_ACKED = 17;
+  localparam int OP_ACK_SWEEP = 18;
+  localparam int OP_REG_SWEEP = 19;
 
   // Burst list entries: kind [95:92], flow [91:88], sof, field, eol, ragged [87:84], pattern [83:80],
   // idle cycles before [79:64], beats [47:32], seed [31:0]
@@ -165,6 +167,7 @@ module azores_mv_tb;
   int      reg_rise_edges = -1;
   int      reg_close_edge = 3;
   int      reg_open_edge = 5;
+  realtime core_end_time = 0;
   realtime reg_end_time = 0;
   bit      reg_end_pending = 1'b0;
 
@@ -877,6 +880,7 @@ module azores_mv_tb;
       // In ready again at the end of the reset
       if (core_rise_edges == core_open_edge) begin
         core_resetting = 1'b0;
+        core_end_time = edge_time;
         if (monitors_on && in_ready !== 1'b1)
           fail($sformatf("in_ready %b after the %0s clk_core edge since rst_core_n rose, expected high at the end of the core reset",
                          in_ready, ordinal(core_open_edge)));
@@ -931,12 +935,15 @@ module azores_mv_tb;
   end
 
   realtime ack_rise_time = 0;
+  realtime ack_fall_time = 0;
+  int      ack_rises = 0;
 
   // The port runs on for two clk_reg edges after rst_reg_n falls, so the acknowledge of an abandoned access
   // can still rise there.
   always @(posedge reg_ack) begin
     ack_rose_in_core_reset = core_resetting;
     ack_rise_time = $realtime;
+    ack_rises++;
     if (monitors_on && !reg_in_reset && !reg_resetting) begin
       if (core_resetting && request_time > core_fall_time)
         fail("reg_ack rose during a core reset for an access raised after rst_core_n fell");
@@ -946,6 +953,9 @@ module azores_mv_tb;
         fail("reg_ack rose between clk_reg edges");
     end
   end
+
+  always @(negedge reg_ack)
+    ack_fall_time = $realtime;
 
   // Check that the stimulus keeps reg_req low from the fall of rst_reg_n to the end of the register reset.
   // The check waits a picosecond, so that a reset falling in the same time step has been seen.
@@ -1094,6 +1104,7 @@ module azores_mv_tb;
   endtask
 
   bit access_done = 1'b0;
+  bit write_landed = 1'b0;
 
   // A read with an alternative accepts either value. When the alternative is what a core reset leaves
   // behind an access that it met, only the alternative is accepted once the acknowledge showed that the
@@ -1116,6 +1127,7 @@ module azores_mv_tb;
       wait_mid_frame();
     reg_access(write, addr, write ? op[95:64] : '0, rdata, done);
     if (write) begin
+      write_landed = done || (reg_abort && request_seen);
       // An abandoned write lands in its register once a clk_reg edge has seen the request
       if (!done && reg_abort) begin
         if (request_seen)
@@ -1412,6 +1424,202 @@ module azores_mv_tb;
     $display("[%0t ps] test mode: reset ports released", $time);
   endtask
 
+  // Core reset pulse of the sweep, timed from the rise of reg_req
+  realtime pulse_offset = 0;
+  realtime pulse_width = 0;
+  realtime pulse_time = 0;
+  bit      pulse_done = 1'b0;
+  event    pulse_start;
+
+  initial begin
+    forever begin
+      @(pulse_start);
+      wait (reg_req === 1'b1);
+      #(pulse_offset);
+      pulse_time = $realtime;
+      rst_core_n = 1'b0;
+      core_resets++;
+      checker_core_reset();
+      #(pulse_width);
+      rst_core_n = 1'b1;
+      wait (!core_resetting);
+      pulse_done = 1'b1;
+    end
+  end
+
+  // Short core resets stepped across the acknowledge of a write and of a read, in turn. The window starts five
+  // clk_reg cycles before the acknowledge of a plain write and ends with the first reset that comes after the
+  // acknowledge has fallen. An access acknowledged before the reset ends was made before it, so the reset undid a
+  // write and a read returned the value from before. Otherwise the access was made after the reset.
+  task automatic sweep_core_reset(int base);
+    logic [9:0]  write_addr;
+    logic [31:0] written;
+    logic [31:0] write_default;
+    logic [9:0]  read_addr;
+    logic [31:0] preset;
+    logic [31:0] read_default;
+    logic [9:0]  addr;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    real         step_ns;
+    realtime     start;
+    realtime     offset;
+    realtime     fall_time;
+    bit          done;
+    bit          read;
+    bit          prior;
+    int          step;
+    int          rises;
+    int          made_before;
+    step_ns = REG_PERIOD / real'(ops[base][63:32]);
+    pulse_width = real'(ops[base][31:0]) / 1000.0;
+    write_addr = ops[base + 1][105:96];
+    written = ops[base + 1][95:64];
+    write_default = ops[base + 1][63:32];
+    read_addr = ops[base + 2][105:96];
+    preset = ops[base + 2][95:64];
+    read_default = ops[base + 2][31:0];
+
+    // Step -1 is a plain write that times the window. A step makes up to three accesses: the preset of a read,
+    // the access that meets the reset, and a read-back.
+    step = -1;
+    start = 0.0;
+    offset = 0.0;
+    made_before = 0;
+    do begin
+      read = step % 2 == 1;
+      addr = read ? read_addr : write_addr;
+      rises = ack_rises;
+      for (int i = read ? 0 : 1; i < (step < 0 ? 2 : 3); i++) begin
+        if (i == 1 && step >= 0) begin
+          offset = start + step * step_ns;
+          pulse_offset = offset;
+          pulse_done = 1'b0;
+          -> pulse_start;
+        end
+
+        // Read back once the link has flushed
+        if (i == 2)
+          repeat (8) @(posedge clk_reg);
+        reg_access(i == 0 || (i == 1 && !read), addr, i == 0 ? preset : written, rdata, done);
+
+        // Check the outcome. An access acknowledged before the reset ends was made before it.
+        if (i == 1 && step >= 0) begin
+          wait (pulse_done);
+          fall_time = ack_fall_time;
+          prior = ack_rise_time < core_end_time;
+          made_before += int'(prior);
+          expected = prior ? preset : read_default;
+          if (read && done && rdata !== expected)
+            fail($sformatf("core reset sweep, step %0d: read of 0x%03h returned %08h, expected %08h for an access made %0s the reset",
+                           step, addr, rdata, expected, prior ? "before" : "after"));
+        end
+        if (i == 2) begin
+          expected = read ? read_default : prior ? write_default : written;
+          if (done && rdata !== expected)
+            fail($sformatf("core reset sweep, step %0d: 0x%03h holds %08h after a %0s made %0s the reset, expected %08h",
+                           step, addr, rdata, read ? "read" : "write", prior ? "before" : "after", expected));
+          if (ack_rises - rises != (read ? 3 : 2))
+            fail($sformatf("core reset sweep, step %0d: reg_ack rose %0d times for %0d accesses", step, ack_rises - rises, read ? 3 : 2));
+        end
+      end
+
+      if (step < 0) begin
+        start = ack_rise_time - request_time - 5.0 * REG_PERIOD;
+        if (start < 0.0)
+          start = 0.0;
+        $display("[%0t ps] core reset sweep: reg_ack rose %0.1f ns after the request, resets of %0.3f ns from %0.1f ns in steps of %0.4f ns",
+                 $time, ack_rise_time - request_time, pulse_width, start, step_ns);
+      end else if (step % 64 == 63) begin
+        $display("[%0t ps] core reset sweep: %0d steps up to %0.2f ns after the request, %0d accesses made before the reset",
+                 $time, step + 1, offset, made_before);
+      end
+      step++;
+    end while (step == 0 || pulse_time <= fall_time);
+    $display("[%0t ps] core reset sweep ended after %0d steps, at %0.2f ns after the request, %0d accesses made before the reset and %0d after",
+             $time, step, offset, made_before, step - made_before);
+  endtask
+
+  // Register resets at every sixteenth of a clk_reg cycle from the rise of reg_req until the first reset that
+  // comes after reg_ack has fallen, each abandoning a write to one of the targets in turn. The write lands once a
+  // clk_reg edge has seen the request. A reset in the time step of that edge may come before or after it.
+  task automatic sweep_register_reset(int base);
+    logic [127:0] target;
+    logic [31:0]  values [8];
+    logic [31:0]  written;
+    logic [31:0]  expected;
+    logic [9:0]   addr;
+    int           targets;
+    int           limit;
+    int           step;
+    int           landed;
+    int           k;
+    bit           race;
+    bit           passed;
+    targets = int'(ops[base][119:96]);
+    limit = int'(ops[base][63:32]);
+    for (k = 0; k < targets; k++)
+      values[k] = ops[base + 3 * k + 2][95:64];
+
+    step = 0;
+    landed = 0;
+    do begin
+      k = step % targets;
+      target = ops[base + 3 * k + 2];
+      addr = target[105:96];
+      written = mix(ops[base][95:64] + 32'(step)) & target[31:0];
+      if (written == values[k])
+        written ^= target[31:0] & -target[31:0];
+
+      // Abandon the write with a reset at the step's offset
+      repeat (18) @(posedge clk_core);
+      reset_reg({8'(OP_RESET_REG), 24'h000900, 32'd0, 16'd0, 16'(step % 3), 32'(step)},
+                {8'(OP_WRITE), 14'd0, addr, written, 64'd0});
+      race = reg_fall_time - request_time > REG_PERIOD / 2.0 - 0.0005 && reg_fall_time - request_time < REG_PERIOD / 2.0 + 0.0005;
+      passed = ack_fall_time > request_time && ack_fall_time <= reg_fall_time;
+      landed += int'(write_landed);
+
+      // Read the target and its neighbours. After a race, write the value again to know it.
+      expected = write_landed || race ? written : values[k];
+      for (int i = 1; i <= (race ? 4 : 3); i++)
+        run_access(i == 2 ? {8'(OP_READ), 7'd0, race, 6'd0, addr, expected, 32'hFFFFFFFF, values[k]} :
+                   i == 4 ? {8'(OP_WRITE), 14'd0, addr, written, 64'd0} : ops[base + 3 * k + i]);
+      if (write_landed || race)
+        values[k] = written;
+
+      step++;
+      if (step > limit) begin
+        fail($sformatf("register reset sweep: reg_ack had not fallen before the reset after %0d steps", limit));
+        break;
+      end
+    end while (!passed);
+    $display("[%0t ps] register reset sweep ended after %0d steps, at %0.2f ns after the request, %0d writes landed",
+             $time, step, REG_PERIOD * (step - 1) / 16.0, landed);
+  endtask
+
+  // Run each sweep in a process of its own. The simulator's C++ for one process has to stay under about
+  // 200,000 bytes, or the sign-off's coverage build fails.
+  int   sweep_base = 0;
+  bit   sweep_busy = 1'b0;
+  event ack_sweep_start;
+  event reg_sweep_start;
+
+  initial begin
+    forever begin
+      @(ack_sweep_start);
+      sweep_core_reset(sweep_base);
+      sweep_busy = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(reg_sweep_start);
+      sweep_register_reset(sweep_base);
+      sweep_busy = 1'b0;
+    end
+  end
+
   // Script
 
   function automatic string op_text(logic [95:0] chars);
@@ -1523,6 +1731,16 @@ module azores_mv_tb;
         OP_RESET_ACKED: begin
           reset_core_acknowledged(op, ops[pc]);
           pc++;
+        end
+        OP_ACK_SWEEP, OP_REG_SWEEP: begin
+          sweep_base = pc - 1;
+          sweep_busy = 1'b1;
+          if (code == OP_ACK_SWEEP)
+            -> ack_sweep_start;
+          else
+            -> reg_sweep_start;
+          wait (!sweep_busy);
+          pc += code == OP_ACK_SWEEP ? 2 : 3 * int'(op[119:96]);
         end
         default: begin
           fail($sformatf("ops.hex entry %0d has the unknown code %0d", pc - 1, code));

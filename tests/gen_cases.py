@@ -70,6 +70,8 @@ OP_MEASURE = 14
 OP_SCAN_MODE = 15
 OP_TEST_RESET = 16
 OP_RESET_ACKED = 17
+OP_ACK_SWEEP = 18
+OP_REG_SWEEP = 19
 
 # Burst list entries
 ENTRY_BURST = 0
@@ -85,7 +87,7 @@ MAX_MOSAICS = 2
 
 FRAME_CYCLES = 31104
 LINE_CYCLES = 96
-REG_SWEEP_STEPS = 176
+REG_SWEEP_LIMIT = 384
 
 
 # Beat contents, shared with the testbench
@@ -156,11 +158,14 @@ class Case:
         self.mosaics = []
         self.lines = 0
         self.undone = {}
+        self.sealed = False
         self.op(OP_WATCHDOG, 0, watchdog)
 
     # Script
 
     def op(self, code, a=0, b=0, c=0, d=0):
+        if self.sealed and code != OP_END:
+            raise ValueError(f"{self.name}: nothing may follow a sweep, whose outcome depends on the timing")
         self.ops.append(code << 120 | (a & 0xFFFFFF) << 96 | (b & MASK32) << 64 | (c & MASK32) << 32 | (d & MASK32))
 
     def note(self, text):
@@ -313,11 +318,10 @@ class Case:
                 raise ValueError("the lines that meet the reset release must not start a frame")
             self.feed(segment)
 
-    def reset_reg(self, phase, hold=3, inflight=None, delay=2, before_ack=None, offset=None, lands=True):
-        """Register-domain reset; with offset, that many sixteenths of a clk_reg cycle after the request.
+    def reset_reg(self, phase, hold=3, inflight=None, delay=2, before_ack=None):
+        """Register-domain reset, delay clk_reg cycles after the request, or before_ack cycles before its acknowledge.
 
-        An abandoned write lands once the block has seen its request. Give lands as False when the reset comes
-        before the first clk_reg edge of the request, and None when it comes at that edge.
+        An abandoned write lands once the block has seen its request.
         The testbench keeps reg_req low until the reset has ended and raises the next access in the first
         clk_reg cycle after that, so an access must follow, and it must not be a flow status read or a write
         to a frame setting, which wait for the middle of a frame.
@@ -328,23 +332,13 @@ class Case:
         if before_ack is not None:
             flags |= 1 << 10
             delay = before_ack
-        if offset is not None:
-            flags |= 1 << 11
-            delay = offset
         self.op(OP_RESET_REG, flags, 0, hold, delay)
         if inflight is not None:
             kind, addr, value = inflight
             if kind == "read":
                 self.op(OP_READ, addr, 0, 0, 0)
-            elif lands:
-                self.write(addr, value)
             else:
-                before = self.model.read(addr)
-                self.op(OP_WRITE, addr, value)
-                if lands is None:
-                    self.model.write(addr, value)
-                    if self.model.read(addr) != before:
-                        self.undone[addr] = (before, False)
+                self.write(addr, value)
 
     def reset_acknowledged(self, kind, addr, value=0, phase_in=5, phase_out=6, hold=6, linger=4, early=False):
         """Core reset while reg_req still holds an acknowledged access, which is not made again.
@@ -361,6 +355,61 @@ class Case:
         self.model.core_reset()
         self.epoch += 1
         self.undone = {}
+
+    # Sweeps
+
+    def readable_bits(self, addr):
+        """Bits of a register that read back exactly as written."""
+        kept = self.model.registers[addr]
+        bits = 0
+        for bit in range(32):
+            self.model.write(addr, 1 << bit)
+            if self.model.read(addr) == 1 << bit:
+                bits |= 1 << bit
+        self.model.write(addr, kept)
+        return bits
+
+    def sweep_core_reset(self, write, read, per_cycle=64, width_ps=1000):
+        """Short core resets stepped across the acknowledge of a write and of a read, in turn.
+
+        write and read are (address, value). The testbench starts five clk_reg cycles before the acknowledge of a
+        plain write and steps by 1/per_cycle of a clk_reg cycle until a reset comes after reg_ack has fallen.
+        The number of resets depends on the timing, so the sweep ends the case.
+        """
+        self.model.core_reset()
+        entries = []
+        for code, (addr, value) in ((OP_WRITE, write), (OP_READ, read)):
+            default = self.model.read(addr)
+            if addr not in self.model.registers or frame_setting(addr):
+                raise ValueError(f"{self.name}: 0x{addr:03x} is no plain register")
+            if value == default or value & ~self.readable_bits(addr):
+                raise ValueError(f"{self.name}: 0x{value:x} must differ from the default of 0x{addr:03x} and read back as written")
+            entries.append((code, addr, value, default))
+        self.op(OP_ACK_SWEEP, 0, 0, per_cycle, width_ps)
+        code, addr, value, default = entries[0]
+        self.op(code, addr, value, default)
+        code, addr, value, default = entries[1]
+        self.op(code, addr, value, MASK32, default)
+        self.sealed = True
+
+    def sweep_register_reset(self, targets, seed, limit=REG_SWEEP_LIMIT):
+        """Register resets at every sixteenth of a clk_reg cycle over a write, until one comes after reg_ack has fallen.
+
+        Each step abandons a write of a fresh value to the next target, and then reads the target and its two
+        neighbours. Which writes land depends on the timing, so the sweep ends the case.
+        """
+        neighbours = {addr + side for addr in targets for side in (-1, 1)}
+        if not 1 <= len(targets) <= 8 or neighbours & set(targets):
+            raise ValueError(f"{self.name}: one to eight targets, none beside another")
+        for addr in neighbours | set(targets):
+            if addr == STATUS or FLOW_STATUS <= addr < FLOW_STATUS + FLOWS:
+                raise ValueError(f"{self.name}: 0x{addr:03x} cannot be read at once after a register reset")
+        self.op(OP_REG_SWEEP, len(targets), seed, limit)
+        for addr in targets:
+            self.op(OP_READ, addr - 1, self.model.read(addr - 1), MASK32)
+            self.op(OP_READ, addr, self.model.read(addr), MASK32, self.readable_bits(addr))
+            self.op(OP_READ, addr + 1, self.model.read(addr + 1), MASK32)
+        self.sealed = True
 
     # Test mode
 
@@ -454,6 +503,10 @@ class Case:
         counts = [self.known[f] for f in range(FLOWS)]
         print(f"  {self.name}: {len(self.ops)} ops, {len(self.entries)} entries, {len(self.candidates)} tiles "
               f"(per flow {counts}), {len(self.mosaics)} mosaics")
+
+
+def frame_setting(addr):
+    return TILE <= addr < TILE + FLOWS or BG_COLOR <= addr <= OVERLAY or FLOW_STATUS <= addr < FLOW_STATUS + FLOWS
 
 
 def encode_entry(entry):
@@ -675,6 +728,10 @@ def core_reset():
     case.read(TILE + 5)
     case.read(HOFFSET)
     case.wait_frames(1)
+
+    # Short resets stepped across the acknowledge, after which an acknowledged access is never made again
+    case.note("core reset pulses across the acknowledge")
+    case.sweep_core_reset(write=(VINC + 5, 0x00660033), read=(LUMA_COEF + 11, 0x0C5))
     return case
 
 
@@ -735,18 +792,10 @@ def register_reset():
     case.wait_shown(flows)
     case.read(STATUS)
 
-    # Sweep the reset over a write from its request to its acknowledge, with the port idle before the request.
-    # The request is raised half a cycle before a clk_reg edge, and the write lands if the reset comes after
-    # that edge. The request after the reset comes in its first cycle.
+    # Sweep the reset over a write from the rise of its request until after its acknowledge has fallen
     case.note("register resets swept over a write")
     targets = [VINC + 1, HSTEP, LUMA_COEF + 10, BG_COLOR, CHROMA_COEF + 5, VINC + 9, ALARM_COLOR, FLOW_CTRL + 10]
-    for step in range(REG_SWEEP_STEPS):
-        addr = targets[step % len(targets)]
-        lands = None if step == 8 else step > 8
-        case.wait_cycles(18)
-        case.reset_reg(0, hold=step % 3, inflight=("write", addr, mix(0x5A00 + step)), offset=step, lands=lands)
-        for neighbour in (addr, addr - 1, addr + 1):
-            case.read(neighbour)
+    case.sweep_register_reset(targets, seed=0x5A00)
     return case
 
 
