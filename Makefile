@@ -473,3 +473,43 @@ worst-paths:
 	$(call path_reports,base,fast,$(BUILD)/6_final.odb,$(SIGNOFF_OUT),fast_1p32V_m40C,11.561)
 	$(call path_reports,r90,slow,$(ECO_DIR)/6_final.odb,$(SIGNOFF_R90_OUT),slow_1p08V_125C,11.111)
 	$(call path_reports,r90,fast,$(ECO_DIR)/6_final.odb,$(SIGNOFF_R90_OUT),fast_1p32V_m40C,11.111)
+
+# Every bench run with the accumulator's bypass assertion bound in. The
+# sign-off command refuses a bench that reaches inside the design, so the
+# bound check runs here, in the simulator, on the same RTL and cases.
+BYPASS_DIR := build/bypass
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+BYPASS_CELL_MODELS := $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BYPASS_SRAM_MODELS := $(filter $(PDK_REF)/sg13g2_sram/%,$(SCANSIM_MODELS))
+
+# Write the file list $(1) with the RTL files $(2), cell models as libraries
+define bypass_list
+	@mkdir -p $(dir $(1))
+	@printf -- '-v %s\n' $(BYPASS_CELL_MODELS) > $(1)
+	@printf '%s\n' $(2) $(BYPASS_SRAM_MODELS) tb/azores_mv_tb.sv tb/vaccum_bypass_check.sv >> $(1)
+endef
+
+.PHONY: bench-bypass bench-bypass-selftest
+
+bench-bypass:
+	$(call bypass_list,$(BYPASS_DIR)/bench.f,$(RTL_FILES))
+	@failed=0; for test in $(BENCH_TESTS); do \
+	  $(call SIM_RUN,$(BYPASS_DIR)/bench.f,azores_mv_tb,1,+test=$$test) > $(BYPASS_DIR)/$$test.log 2>&1; status=$$?; \
+	  summary=$$(grep -h "vaccum bypass check" $(BYPASS_DIR)/$$test.log); \
+	  if [ $$status -eq 0 ] && grep -q "BENCH PASS" $(BYPASS_DIR)/$$test.log && echo "$$summary" | grep -q ", 0 reads took the bypass"; then \
+	    echo "bypass: $$test passed, $${summary#vaccum bypass check: }"; \
+	  else echo "bypass: $$test FAILED (exit $$status), log $(BYPASS_DIR)/$$test.log"; failed=1; fi; \
+	done; test $$failed -eq 0
+
+# The check must fail when the luma bypass matches every position.
+bench-bypass-selftest:
+	@mkdir -p $(BYPASS_DIR)/selftest
+	@sed 's/\(luma_bypass_2 <= bypass_select({luma_written_4, |luma_sram_3, |luma_sram_2}, \)match);/\13'"'"'b111);/' \
+	  rtl/vaccum.sv > $(BYPASS_DIR)/selftest/vaccum.sv
+	@! cmp -s rtl/vaccum.sv $(BYPASS_DIR)/selftest/vaccum.sv || { echo "selftest: vaccum.sv was not changed"; exit 1; }
+	$(call bypass_list,$(BYPASS_DIR)/selftest/bench.f,$(patsubst rtl/vaccum.sv,$(BYPASS_DIR)/selftest/vaccum.sv,$(RTL_FILES)))
+	@$(call SIM_RUN,$(BYPASS_DIR)/selftest/bench.f,azores_mv_tb,1,+test=workload) > $(BYPASS_DIR)/selftest/workload.log 2>&1; \
+	  status=$$?; grep -m1 -E "took the bypass" $(BYPASS_DIR)/selftest/workload.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "luma_bypass_unused" $(BYPASS_DIR)/selftest/workload.log; then \
+	    echo "selftest: the bypass assertion did not fire"; exit 1; fi
+	@echo "selftest: the bypass assertion failed on a bypass that matches every position, as it must"

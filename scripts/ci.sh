@@ -41,6 +41,8 @@ step model python3 model/check_model.py
 step cases python3 tests/gen_cases.py --check
 step signoff-function signoff_step "$out/signoff-function" signoff/azores_mv.toml \
   --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
+step bench-bypass make bench-bypass
+step bench-bypass-selftest make bench-bypass-selftest
 step flow make ci-flow
 step floorplan-selftest make check-floorplan-selftest
 step frozen-floorplan-selftest make check-frozen-floorplan-selftest
