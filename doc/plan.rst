@@ -924,8 +924,20 @@ routed layout and writes the raised revision's database, DEF and SPEF under
 ``build/eco/r90``, and ``make eco`` merges its GDS. ``make eco-equiv`` proves
 the ECO's netlist equal to the RTL after every ECO. The revision has its own
 sign-off configuration, ``signoff/azores_mv_r90.toml``, with the same limits,
-a ``[frozen]`` table that keeps ports, logic, clock tree, pins and outline, and
-goals of 11.111 ns and at most 4% of the cells changed.
+a ``[frozen]`` table that keeps ports, logic, clock tree, pins, pin order and
+outline, and goals of 11.111 ns and at most 4% of the cells changed.
+
+The frozen comparison starts from the routed database as the ECO read it. The
+ECO writes that start as a DEF before it changes anything, and ``make eco``
+writes it again as ``build/eco/r90/start.odb`` in the database schema that the
+sign-off command reads. Its counts of added, removed and resized cells feed
+the 4% goal. The comparison's placement item is not kept, because it would
+forbid the standard-cell moves that an ECO round may make. The macros, which
+the specification freezes, are held instead by the floorplan check, which
+``make signoff-own`` runs on the ECO's DEF against the base DEF: every
+macro's master, place, orientation and status, every pin's layers and shape,
+and the die must be equal. ``make check-frozen-floorplan-selftest`` shows it
+failing on a layout with one bank moved by a single site.
 
 Every flow stage reports slack at both periods, so the base layout is built
 with the raised period in view. On the current layout the ECO found setup
