@@ -21,3 +21,4 @@ route-04-reset-rework,route,7879.68x1825.74,11.561,2.135,0.00,0.115,1.685,0.00,0
 signoff-02-whole-run,signoff,7879.68x1825.74,11.561,2.138,0.00,0.107,1.685,0.00,0,0,923550,52.9,"every check of the design passes; record fails on figures missing from runs/signoff.csv"
 signoff-03-whole-run,signoff,7879.68x1825.74,11.561,2.138,0.00,0.107,1.685,0.00,0,0,923550,52.9,SIGNOFF PASS of the base revision
 signoff-r90-01-whole-run,signoff,7879.68x1825.74,11.111,1.703,0.00,0.107,1.703,0.00,0,0,923550,52.9,"every check that ended passed, frozen open on its tool row; stopped in DRC with the extra rules"
+signoff-r90-02-frozen-start,signoff,7879.68x1825.74,11.111,1.703,0.00,0.107,1.703,0.00,0,0,923550,52.9,"frozen check reads the ECO start database and passes 6 of 6; stopped before DRC, bench edited during the run"
