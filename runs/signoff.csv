@@ -19,11 +19,13 @@ azores_mv_r90,bench_in_px_per_cycle,2
 azores_mv_r90,cell_area_um2,923550
 azores_mv_r90,core_area_um2,1.43862e+07
 azores_mv_r90,die_area_um2,1.45407e+07
+azores_mv_r90,eco_changed_pct,0
 azores_mv_r90,excepted_endpoints,300
 azores_mv_r90,exceptions,14
 azores_mv_r90,hold_slack_ns,0.107327
 azores_mv_r90,max_delays_ns,10
 azores_mv_r90,period_ns,11.111
+azores_mv_r90,power_mw,40.679
 azores_mv_r90,setup_slack_ns,1.70326
 azores_mv_r90,synth_cells,38133
 azores_mv_r90,timed_endpoints,44051
