@@ -99,6 +99,85 @@ and a signal pin of the DEF that no file lists also fail the check.
 ``make handoff-pins-selftest`` shows the check failing on a pin moved onto the
 west edge and on two exchanged pins.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each revision from its routed database,
+the base revision under ``build/handoff/base`` and the raised revision under
+``build/handoff/r90``. Both revisions have the same netlist, pins, outline and
+clock tree, so their views differ only in the period that their constraints
+and timing views are written at.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - content
+   * - ``azores_mv.gds``
+     - the layout, with the kit's cells and the SRAMs merged in
+   * - ``azores_mv.lef``
+     - abstract with pins, obstructions on Metal1 to Metal5 and the TopMetal1
+       supply straps
+   * - ``azores_mv_slow.lib``
+     - timing view at the slow corner (1.08 V, 125 C)
+   * - ``azores_mv_fast.lib``
+     - timing view at the fast corner (1.32 V, -40 C, SRAMs at -55 C)
+   * - ``azores_mv.v``
+     - the routed netlist, without fill cells
+   * - ``azores_mv.spef``
+     - parasitics extracted by the router with the kit's nominal rules
+   * - ``azores_mv.sdc``
+     - the functional constraints at the revision's period
+   * - ``pins_north.tsv``, ``pins_south.tsv``
+     - the pin order (section Pin order)
+
+Each Liberty view comes from a run of its own, with only that corner's
+libraries loaded. With both corners loaded, the fast view would take the slow
+clock-to-output delays and hide hold misses at the top. The views are also
+written from a copy of the constraints without ``set_driving_cell``, because
+the driving cell's delay would be counted into every input arc, while the
+chip drives the pins with its own cells and times those itself.
+
+.. list-table:: Figures of each revision at hand-off (run ``release-1.0``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base (86.5 MHz)
+     - raised (90 MHz)
+   * - ``clk_core`` period
+     - 11.561 ns
+     - 11.111 ns
+   * - workload power (sign-off, typical corner)
+     - 39.1 mW
+     - 40.7 mW
+   * - static IR drop, worst rail (limit 1.5% for the block)
+     - 0.052% (0.62 mV)
+     - 0.054% (0.64 mV)
+   * - ``clk_core`` insertion delay at the registers, slow / typical / fast
+     - 3.098 / 1.972 / 1.347 ns (slow 2.969 to 3.205)
+     - same
+   * - ``clk_reg`` insertion delay at the registers, slow / typical / fast
+     - 0.442 / 0.283 / 0.189 ns (slow 0.440 to 0.444)
+     - same
+   * - scan chains 0 to 7 (``clk_core``)
+     - 1,031 or 1,032 flops each
+     - same
+   * - scan chain 8 (``clk_reg``)
+     - 91 flops
+     - same
+
+The clock insertion delay is the arrival of the clock at the block's
+registers, measured from the clock pin, at which the port budgets of section
+Port timing are counted. Give the neighbours' port registers the same arrival
+in the chip's clock tree. The spread over all registers of the clock is given
+in brackets.
+
+The scan chains are the same in both revisions. Chains 0 to 7 run on
+``clk_core`` from ``scan_in[k]`` to ``scan_out[k]``, and chain 8 runs on
+``clk_reg`` from ``scan_in[8]`` to ``scan_out[8]``.
+
 Port timing
 -----------
 
@@ -218,11 +297,6 @@ edge after the pin falls, and opens ``in_ready`` at the fifth edge after it
 rises. A register-domain reset takes effect at the third ``clk_reg`` edge and
 ends at the fifth after the pin rises. Keep ``reg_req`` low until then.
 
-The block's hand-off views (``make handoff``) are written under
-``build/handoff`` for both revisions: GDS, abstract LEF, a Liberty view at the
-slow and at the fast corner, netlist, SPEF and SDC. Each Liberty view comes
-from a run with that corner alone loaded and without the SDC's driving cell.
-
 What a reset of one domain alone does at the ports is given in the Azores-MV
 interface specification, section Resets.
 
@@ -255,9 +329,10 @@ on each net.
 The specification's limit of 3% static drop on each rail is shared between the
 levels, because their drops add. The block takes 1.5% (18 mV) from the feed
 points to any cell or macro pin, and the chip's grid takes the other 1.5% from
-its pads to the feed points. At the workload's 39.1 mW the block's own drop
-measured 0.047% (0.57 mV) in the sign-off run on the routed layout of run
-``route-03-signoff-electrical``.
+its pads to the feed points. In the release run ``release-1.0`` the block's
+own drop on the worst rail measured 0.052% (0.62 mV) at the base revision's
+39.1 mW and 0.054% (0.64 mV) at the raised revision's 40.7 mW, with the
+sign-off command fed at the points below.
 
 The feed points are listed in ``signoff/azores_mv.feeds.toml``, which
 ``signoff/feed_points.py`` writes from the routed DEF. Write it again after any
