@@ -22,3 +22,5 @@ signoff-02-whole-run,signoff,7879.68x1825.74,11.561,2.138,0.00,0.107,1.685,0.00,
 signoff-03-whole-run,signoff,7879.68x1825.74,11.561,2.138,0.00,0.107,1.685,0.00,0,0,923550,52.9,SIGNOFF PASS of the base revision
 signoff-r90-01-whole-run,signoff,7879.68x1825.74,11.111,1.703,0.00,0.107,1.703,0.00,0,0,923550,52.9,"every check that ended passed, frozen open on its tool row; stopped in DRC with the extra rules"
 signoff-r90-02-frozen-start,signoff,7879.68x1825.74,11.111,1.703,0.00,0.107,1.703,0.00,0,0,923550,52.9,"frozen check reads the ECO start database and passes 6 of 6; stopped before DRC, bench edited during the run"
+release-1.0-first,signoff,7879.68x1825.74,11.561,2.138,0.00,0.107,1.703,0.00,0,0,923550,52.9,"make -j2 signoff from a fresh clone of e6cc72f: base SIGNOFF PASS, raised FAIL on record alone (power_mw and eco_changed_pct not yet recorded)"
+release-1.0,signoff,7879.68x1825.74,11.561,2.138,0.00,0.107,1.703,0.00,0,0,923550,52.9,"release run, make -j2 signoff from a fresh clone of d664c80 in 65 minutes: SIGNOFF PASS at both levels, own checks pass"
