@@ -513,3 +513,63 @@ bench-bypass-selftest:
 	  if [ $$status -eq 0 ] || ! grep -q "luma_bypass_unused" $(BYPASS_DIR)/selftest/workload.log; then \
 	    echo "selftest: the bypass assertion did not fire"; exit 1; fi
 	@echo "selftest: the bypass assertion failed on a bypass that matches every position, as it must"
+
+# Cycle-by-cycle comparison of the top's ports with those of a reference
+# commit's RTL (release 1.0 unless TRACE_REF is given), over every bench run.
+# A clock-gating or area change must leave every trace identical.
+TRACE_DIR := build/trace
+TRACE_REF ?= 66310df
+TRACE_TESTS ?= $(BENCH_TESTS)
+
+# Write the file list $(1) with the RTL files $(2) and the trace monitor
+define trace_list
+	@mkdir -p $(dir $(1))
+	@printf -- '-v %s\n' $(BYPASS_CELL_MODELS) > $(1)
+	@printf '%s\n' $(2) $(BYPASS_SRAM_MODELS) tb/azores_mv_tb.sv verif/port_trace.sv >> $(1)
+endef
+
+.PHONY: trace-compare trace-compare-selftest
+
+$(TRACE_DIR)/reference/files.txt:
+	@rm -rf $(TRACE_DIR)/reference
+	@mkdir -p $(TRACE_DIR)/reference
+	@for file in $$(git show $(TRACE_REF):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); do \
+	  mkdir -p $(TRACE_DIR)/reference/$$(dirname $$file); \
+	  git show $(TRACE_REF):$$file > $(TRACE_DIR)/reference/$$file || exit 1; \
+	  echo $(TRACE_DIR)/reference/$$file >> $@.part; \
+	done
+	@mv $@.part $@
+
+# Run every test $(3) on the RTL files $(2) into the folder $(1)
+define trace_runs
+	$(call trace_list,$(1)/bench.f,$(2))
+	@for test in $(3); do \
+	  $(call SIM_RUN,$(1)/bench.f,azores_mv_tb,1,+test=$$test +port_trace=$(1)/$$test.trace) > $(1)/$$test.log 2>&1; \
+	  status=$$?; lines=$$(wc -l < $(1)/$$test.trace 2>/dev/null || echo 0); \
+	  echo "trace: $(notdir $(1)) $$test exit $$status, $$lines lines"; \
+	done
+endef
+
+trace-compare: $(TRACE_DIR)/reference/files.txt
+	$(call trace_runs,$(TRACE_DIR)/reference,$$(cat $(TRACE_DIR)/reference/files.txt),$(TRACE_TESTS))
+	$(call trace_runs,$(TRACE_DIR)/design,$(RTL_FILES),$(TRACE_TESTS))
+	@failed=0; for test in $(TRACE_TESTS); do \
+	  ref=$(TRACE_DIR)/reference/$$test.trace; new=$(TRACE_DIR)/design/$$test.trace; \
+	  if [ ! -s $$ref ] || [ ! -s $$new ]; then echo "trace: $$test FAILED, a trace is missing or empty"; failed=1; \
+	  elif cmp -s $$ref $$new; then echo "trace: $$test identical, $$(wc -l < $$new) lines"; \
+	  else echo "trace: $$test FAILED, first difference:"; diff $$ref $$new | head -4; failed=1; fi; \
+	done; test $$failed -eq 0
+
+# The comparison must fail on a copy of the compositor whose output words
+# have their lowest bit inverted.
+trace-compare-selftest: $(TRACE_DIR)/reference/files.txt
+	@mkdir -p $(TRACE_DIR)/selftest
+	@sed 's/^\(  *blend_word.data <= {final_yr, final_cr, final_yl, final_cb}\);/\1 ^ 32'"'"'d1;/' \
+	  rtl/compositor.sv > $(TRACE_DIR)/selftest/compositor.sv
+	@! cmp -s rtl/compositor.sv $(TRACE_DIR)/selftest/compositor.sv || { echo "selftest: compositor.sv was not changed"; exit 1; }
+	$(call trace_runs,$(TRACE_DIR)/selftest,$(patsubst rtl/compositor.sv,$(TRACE_DIR)/selftest/compositor.sv,$(RTL_FILES)),register_map)
+	$(call trace_runs,$(TRACE_DIR)/reference,$$(cat $(TRACE_DIR)/reference/files.txt),register_map)
+	@if cmp -s $(TRACE_DIR)/reference/register_map.trace $(TRACE_DIR)/selftest/register_map.trace || \
+	  [ ! -s $(TRACE_DIR)/selftest/register_map.trace ]; then \
+	  echo "selftest: the traces did not differ"; exit 1; fi
+	@echo "selftest: the trace comparison found the inverted output bit, as it must"
