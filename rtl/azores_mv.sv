@@ -118,6 +118,7 @@ module azores_mv #(parameter int LUMA_TAPS = 4) (
   line_input u_line_input (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .link_rst_n   (link_rst_n),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
@@ -191,6 +192,7 @@ module azores_mv #(parameter int LUMA_TAPS = 4) (
   tile_writer u_tile_writer (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .row_luma_valid    (row_luma_valid),
     .row_luma_flow     (row_luma_flow),
     .row_luma_buffer   (row_luma_buffer),
@@ -267,6 +269,7 @@ module azores_mv #(parameter int LUMA_TAPS = 4) (
     .clk_core      (clk_core),
     .rst_n         (rst_n),
     .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .reg_req       (reg_req),
     .reg_ack       (reg_ack),
     .reg_we        (reg_we),

@@ -2,6 +2,7 @@
 module line_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        link_rst_n,
   input  logic        in_valid,
   output logic        in_ready,

@@ -6,6 +6,7 @@ module reg_port (
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        reg_req,
   output logic        reg_ack,
   input  logic        reg_we,

@@ -2,6 +2,7 @@
 module tile_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        row_luma_valid,
   input  logic [3:0]  row_luma_flow,
   input  logic        row_luma_buffer,
