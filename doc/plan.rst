@@ -322,13 +322,57 @@ the synchronized level that qualifies them is high.
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates stand only where the RTL instantiates ``clk_gate``, since
-synthesis infers none. The routed layout has 28 of them, and 4,049 of its
-8,345 registers (48.5%) are clocked through one. The table gives each unit's
-share as ``make cell-census`` counted it on the routed layout of run
-``route-04-reset-rework``. A register counts as enable-loaded when its D input
-equals its Q while one net of its input cone holds one value, which is the
-form that ``if (enable) q <= d`` takes after synthesis.
+Every unit gates its clock wherever registers hold their value, because
+the requirements ask for clock gating throughout and the registers' clock
+pins take most of the clock tree's power. Synthesis infers no gate, so each
+gate is a ``clk_gate`` instance in the RTL. The rules are:
+
+- A group of registers of 8 bits or more that loads under one condition is
+  clocked through a gate whose enable is exactly that condition. The group
+  then loads on every edge of its gated clock, and its hold multiplexer is
+  removed.
+- A unit whose pipeline idles between lines, rows or frames is gated as a
+  whole, with the OR of the valid bits in flight and of ``~rst_n`` as the
+  enable. Group gates inside such a unit hang below its gate.
+- Registers that load in every cycle, groups under 8 bits, the flops of
+  every ``sync_2ff`` and ``reset_sync``, and the flops that compute a gate's
+  enable stay on the free-running clock.
+- An enable comes from registers through shallow logic, never from SRAM
+  read data, from a synchronizer's first stage or from a wide compare.
+  Where a group's only load condition is such a late signal, the group keeps
+  its multiplexer.
+- Every gate takes ``scan_en`` on its test enable, so all gates pass the
+  clock in scan shift and every flop shifts. In capture the gates work as in
+  the functional mode.
+
+In ``reg_port``, the request register, the processor's read data and the
+core's return data each get a gate in their own clock domain. Their enables
+are the link's state, which already waits for the synchronized level, so no
+gate reads a synchronizer's first stage. The two ``sync_2ff``, the request
+level and its tag, the acknowledge and both state machines stay on the free
+clocks, because a crossing must go on resolving while its side is idle.
+
+The SRAM clocks are not gated. Each SRAM branch leaves its tap's pad chain at
+the point that gives the advance of 0.9 to 1.0 ns (see Clock tree), and a
+gate in the branch would add its own delay and spread to that window. The
+macros draw little power on an edge without an access, because their enables
+are low then.
+
+The latch-based gate passes the clock's rising edge only while its enable
+was high before that edge, so an enable path is timed like any other
+register input, but to the gate's clock pin. The gate sits above the tree
+below it, and its clock arrives about 0.3 to 0.5 ns ahead of its registers
+at the slow corner, which that path loses. The placer puts each gate by its
+registers. The tree builder then builds the tree below every gate first and
+the trees below the taps after, so the taps allow for the gates' delay, as
+they did for the first 28 gates.
+
+The table gives each unit's share as ``make cell-census`` counted it on the
+routed layout of release 1.0 (run ``route-04-reset-rework``). A register
+counts as able to hold (held) when its D input equals its Q under some
+condition of its input cone, which is the form that ``if (enable) q <= d``
+takes after synthesis. Release 1.1 aims at 90% of the held registers behind
+a gate in every unit. Its figures are given in section Clock gating results.
 
 .. list-table::
    :header-rows: 1
@@ -336,78 +380,72 @@ form that ``if (enable) q <= d`` takes after synthesis.
    * - unit
      - registers
      - behind a gate
-     - share
-     - enable-loaded, no gate
+     - held, no gate
+     - share of held registers gated
    * - ``u_line_input``
      - 612
      - 0
+     - 579
      - 0%
-     - 575
    * - ``u_hfilter``
      - 867
      - 867
-     - 100%
      - 0
+     - 100%
    * - ``u_vaccum``
      - 644
      - 644
-     - 100%
      - 0
+     - 100%
    * - ``u_tile_writer``
      - 401
      - 0
+     - 356
      - 0%
-     - 341
    * - each of the 12 bank slices
      - 218
      - 64
-     - 29.4%
-     - 139
+     - 151
+     - 29.8%
    * - ``u_compositor``
      - 1,892
      - 768
-     - 40.6%
-     - 861
+     - 969
+     - 44.2%
    * - ``u_reg_port``
      - 166
      - 0
+     - 148
      - 0%
-     - 146
    * - ``u_reg_bank_west``
      - 916
      - 845
-     - 92.2%
-     - 11
+     - 19
+     - 97.8%
    * - ``u_reg_bank_east``
      - 226
      - 157
-     - 69.5%
      - 8
+     - 95.2%
    * - ``u_core_reset``
      - 5
      - 0
-     - 0%
      - 0
+     - none to gate
    * - total
      - 8,345
      - 4,049
-     - 48.5%
-     - 3,610
+     - 3,891
+     - 51.0%
 
-The requirements ask for clock gating throughout, and this RTL does not meet
-that. ``u_line_input``, ``u_tile_writer`` and ``u_reg_port`` have
-enable-loaded registers and no gate at all, and the bank slices and the
-compositor leave most of theirs outside their gates. Inside ``u_hfilter``,
-682 registers keep a hold multiplexer behind their gate. These are candidates
-for a later power job. The RTL is frozen for both revisions, so nothing was
-changed for them here.
+Inside ``u_hfilter``, 682 registers also keep a hold multiplexer behind the
+unit's gate.
 
 The same census finds cells that serve little. One tie cell holds each of
 the 2,202 SRAM BIST pins, because design repair splits the ties, 73
 repair buffers carry a tie's constant to 91 pins, 1,539 repair repeaters feed
 exactly one other repair repeater (974 of them inverter pairs), and 6 of the 7
-scan output buffers drive a port buffer directly. These are candidates for a
-later area job, and were left as they are.
+scan output buffers drive a port buffer directly.
 
 Memories
 --------
