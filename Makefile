@@ -45,7 +45,7 @@ GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(TILE_MASTER).g
 # changed, whatever the files' dates.
 content_key = $(shell (cat $(1) && echo '$(2)') | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call content_key,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/unit_cells.py,$(RTL_FILES) $(SDC_FILE) $(LIB_FILES))
-FLOOR_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl flow/pdn.tcl,$(SYNTH_KEY) $(LEF_FILES))
+FLOOR_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/pins.tcl reference/release-1.0/floorplan.def flow/scan_insert.tcl flow/pdn.tcl,$(SYNTH_KEY) $(LEF_FILES))
 PLACE_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl,$(FLOOR_KEY))
 EQ_KEY := $(call content_key,flow/eq_netlist.tcl $(EQ_JOB),$(PLACE_KEY))
 CTS_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/clocks.tcl flow/cts.tcl tools/tools.mk,$(PLACE_KEY) $(FAST_LIB_FILES))
@@ -138,7 +138,7 @@ ci-flow: place
 	@$(FLOW_ENV) $(call PNR_RUN,flow/checks.tcl,$(BUILD)/ci_checks.log) > /dev/null 2>&1; status=$$?; \
 	  grep -E "^check|^  " $(BUILD)/ci_checks.log; \
 	  grep -q "^check: all checks passed" $(BUILD)/ci_checks.log && test $$status -eq 0
-	@$(CHECK_FLOORPLAN) --def $(BUILD)/3_place.def
+	@$(CHECK_FLOORPLAN) --def $(BUILD)/3_place.def --same-as $(REFERENCE_DIR)/floorplan.def
 
 check-floorplan:
 	@$(CHECK_FLOORPLAN) --def $(BUILD)/3_place.def
@@ -244,7 +244,11 @@ define handoff_views
 endef
 
 # Pin order of each revision for the neighbours, from its routed DEF, and
-# the check that both revisions keep it
+# the check that both revisions keep it and release 1.0's order. The
+# reference folder holds release 1.0's pin order files and its die, macros
+# and pins as a DEF, written by scripts/pin_order.py and
+# scripts/floorplan_reference.py from that release's routed layout.
+REFERENCE_DIR := reference/release-1.0
 PIN_ORDER := python3 scripts/pin_order.py
 PIN_ORDER_INPUTS := --settings flow/settings.tcl --lef $(LEF_FILES)
 
@@ -257,7 +261,7 @@ handoff: $(STAMP)/gds.$(GDS_KEY) $(STAMP)/eco.$(ECO_KEY)
 	@$(PIN_ORDER) write $(PIN_ORDER_INPUTS) --def $(BUILD)/6_final.def --out $(HANDOFF_DIR)/base
 	@$(PIN_ORDER) write $(PIN_ORDER_INPUTS) --def $(ECO_DIR)/6_final.def --out $(HANDOFF_DIR)/r90
 	@$(PIN_ORDER) check $(PIN_ORDER_INPUTS) --revision base $(BUILD)/6_final.def $(HANDOFF_DIR)/base \
-	  --revision r90 $(ECO_DIR)/6_final.def $(HANDOFF_DIR)/r90
+	  --revision r90 $(ECO_DIR)/6_final.def $(HANDOFF_DIR)/r90 --reference release-1.0 $(REFERENCE_DIR)
 	@ls $(HANDOFF_DIR)/base $(HANDOFF_DIR)/r90
 
 # Write the pin order of a broken copy of the raised revision's DEF ($(1))
@@ -297,6 +301,23 @@ handoff-pins-selftest:
 	  $(ECO_DIR)/6_final.def > $(PINS_SELFTEST_DIR)/swap.def
 	$(call pins_selftest,swap,'in_data[3] differs' 'in_data[7] differs')
 	@echo "selftest: the pin order check failed on a pin moved onto the west edge and on two exchanged pins, as it must"
+	@x=$$(sed -nE '$(call PINS_IN_DEF,out_data\[9\])s/.*PLACED \( (-?[0-9]+) (-?[0-9]+) \).*/\1/p}' $(BUILD)/6_final.def); \
+	  test -n "$$x" || { echo "selftest: out_data[9] not found"; exit 1; }; \
+	  sed -E "$(call PINS_IN_DEF,out_data\[9\])s/PLACED \( $$x /PLACED ( $$((x + 480)) /}" \
+	  $(BUILD)/6_final.def > $(PINS_SELFTEST_DIR)/moved.def
+	@! cmp -s $(BUILD)/6_final.def $(PINS_SELFTEST_DIR)/moved.def || { echo "selftest: moved.def is not broken"; exit 1; }
+	@$(PIN_ORDER) write $(PIN_ORDER_INPUTS) --def $(PINS_SELFTEST_DIR)/moved.def --out $(PINS_SELFTEST_DIR)/moved \
+	  > $(PINS_SELFTEST_DIR)/moved.log 2>&1 || { tail -5 $(PINS_SELFTEST_DIR)/moved.log; exit 1; }
+	@$(PIN_ORDER) check $(PIN_ORDER_INPUTS) --revision base $(PINS_SELFTEST_DIR)/moved.def $(PINS_SELFTEST_DIR)/moved \
+	  --reference release-1.0 $(REFERENCE_DIR) >> $(PINS_SELFTEST_DIR)/moved.log 2>&1; \
+	  status=$$?; grep -E "^  |FAIL|PASS" $(PINS_SELFTEST_DIR)/moved.log; \
+	  if [ $$status -ne 1 ] || ! grep -qF "out_data[9] differs from release-1.0 to base" $(PINS_SELFTEST_DIR)/moved.log; then \
+	    echo "selftest: the pin order check passed a pin moved away from release 1.0's place"; exit 1; fi
+	@$(CHECK_FLOORPLAN) --def $(PINS_SELFTEST_DIR)/moved.def --same-as $(REFERENCE_DIR)/floorplan.def \
+	  > $(PINS_SELFTEST_DIR)/moved_floorplan.log 2>&1; status=$$?; grep -E "FAIL|out_data\[9\]" $(PINS_SELFTEST_DIR)/moved_floorplan.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "pin out_data\[9\] is" $(PINS_SELFTEST_DIR)/moved_floorplan.log; then \
+	    echo "selftest: the floorplan check passed a pin moved away from release 1.0's place"; exit 1; fi
+	@echo "selftest: both comparisons with release 1.0 failed on out_data[9] moved by 0.48 um, as they must"
 
 # The README's picture of the placed design: drawn at 2400 pixels, where the
 # cells still show, then halved (needs ImageMagick)
@@ -393,6 +414,7 @@ SIGNOFF_R90_OUT := build/signoff/azores_mv_r90
 
 signoff: signoff-base signoff-r90 handoff
 	@$(MAKE) --no-print-directory signoff-own
+	@$(MAKE) --no-print-directory handoff-pins-selftest
 	@$(MAKE) --no-print-directory cell-census
 	@$(MAKE) --no-print-directory worst-paths
 	@grep -Eq "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_OUT).log || { echo "signoff: the base verdict is neither PASS nor OPEN"; exit 1; }
@@ -415,8 +437,9 @@ signoff-r90: eco eco-equiv
 signoff-own: gds eco
 	@$(MAKE) --no-print-directory scan-sim SCANSIM_NETLIST=$(BUILD)/6_final.v
 	@$(MAKE) --no-print-directory xcheck SCANSIM_NETLIST=$(BUILD)/6_final.v
-	@$(CHECK_FLOORPLAN) --def $(BUILD)/6_final.def
+	@$(CHECK_FLOORPLAN) --def $(BUILD)/6_final.def --same-as $(REFERENCE_DIR)/floorplan.def
 	@$(CHECK_FLOORPLAN) --def $(ECO_DIR)/6_final.def --same-as $(BUILD)/6_final.def
+	@$(CHECK_FLOORPLAN) --def $(ECO_DIR)/6_final.def --same-as $(REFERENCE_DIR)/floorplan.def
 	@$(MAKE) --no-print-directory check-sram-advance
 
 check-sram-advance:

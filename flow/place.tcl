@@ -12,9 +12,7 @@ set_dont_use $dont_use_cells
 global_placement -skip_io -density $place_density
 source $flow_dir/scan_stitch.tcl
 
-# move the pins towards their logic and place again in the zones
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -exclude left:* -exclude right:* -corner_avoidance 20
+# place again in the zones, with the pins where the floorplan fixed them
 global_placement -density $place_density
 
 # Release the zone fences before the timed placement, because the placer

@@ -216,6 +216,19 @@ def check(args):
               + ', '.join(f"{sum(1 for row in rows.values() if row['file'] == side)} {side}" for side in FILES))
         revisions.append((name, rows))
 
+    # a released pin order that every revision keeps
+    if args.reference:
+        name, folder = args.reference
+        print(f"pin_order: reading the reference {name} in {folder}")
+        rows = {}
+        for side, file_name in FILES.items():
+            for pin, row in read_order(os.path.join(folder, file_name), side, faults).items():
+                row['file'] = side
+                rows[pin] = row
+        if not rows:
+            faults.append(f"reference {name} lists no pins")
+        revisions.insert(0, (name, rows))
+
     # same order, place, layer and width in every revision
     if len(revisions) > 1:
         first_name, first = revisions[0]
@@ -233,7 +246,7 @@ def check(args):
 
     for fault in faults:
         print(f"  {fault}")
-    if faults or len(revisions) != len(args.revision):
+    if faults or len(revisions) != len(args.revision) + (1 if args.reference else 0):
         print(f"pin_order: FAIL, {len(faults)} fault{'' if len(faults) == 1 else 's'}")
         return 1
     pins = len(revisions[0][1]) if revisions else 0
@@ -254,6 +267,8 @@ def main():
     check_command = commands.add_parser('check', parents=[inputs])
     check_command.add_argument('--revision', nargs=3, action='append', required=True,
                                metavar=('NAME', 'DEF', 'FOLDER'))
+    check_command.add_argument('--reference', nargs=2, metavar=('NAME', 'FOLDER'),
+                               help='a released pin order that every revision must equal')
     args = parser.parse_args()
     if args.command == 'write':
         try:
