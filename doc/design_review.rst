@@ -5,7 +5,9 @@ Before design work started, the plan was reviewed against the requirements by
 reviewers who had no part in it and who saw only the requirements and the
 plan. Each finding below was shown with a failing case, and the plan was
 changed as its fix says. DR-10 to DR-13 come from a second review of the plan
-after the first layout. The last column names the testbench run or the flow
+after the first layout. G-1 to G-7 come from a review of the clock-gating
+plan for release 1.1 (section Clocks and resets, Clock gating), by a reviewer
+who had no part in it and saw only the requirements and the plan. The last column names the testbench run or the flow
 run that covers it.
 
 .. list-table::
@@ -151,3 +153,66 @@ run that covers it.
        while the core is in reset.
      - bench run ``+test=core_reset`` and the assertion in ``azores_mv``;
        recovery and removal in sign-off timing
+   * - G-1
+     - After a core reset no valid bit is in flight, so a unit gate whose
+       enable is the OR of the unit's valid bits and ``~rst_n`` closes at
+       the edge that takes the first input beat, and the beat is lost. A
+       compositor gated as a whole would never start its raster.
+     - serious
+     - A unit gate's enable is the OR of every load condition below it,
+       the upstream registered valid included. Port stages and the raster
+       generator never sit below a unit gate.
+     - ``make trace-compare`` (every port, every cycle, all ten bench runs,
+       against release 1.0's RTL); bench runs ``core_reset`` and
+       ``backpressure``
+   * - G-2
+     - The plan gave the core's return data "the link's state" as its
+       enable, a ``clk_reg`` signal into a ``clk_core`` gate, which can load
+       part of a word and reload it after the read was served.
+     - serious
+     - Each ``reg_port`` gate takes the register's own load condition in
+       its own domain, and no enable reads the other domain except through
+       the second synchronizer stage.
+     - sign-off ``crossings`` check; ``make trace-compare`` on
+       ``register_reset`` and ``core_reset``; ``make bench-link``
+   * - G-3
+     - A gate below a unit gate, built as a plain sink of the outer tree,
+       leaves its registers one gate level late (0.13 to 0.22 ns at the fast
+       corner), beyond the 0.1 ns skew bound and the hold slack.
+     - serious
+     - The gate trees are built deepest level first, then the taps.
+     - clock-tree stage report and sign-off ``clocks`` and ``slack``
+       (hold at both corners)
+   * - G-4
+     - The input skid buffer's only load condition is the port handshake,
+       so the rule that enables come from registers caps ``u_line_input``
+       at about 84.5% gated.
+     - minor
+     - An enable may come from an input port within the input link's
+       budget (6.4 ns at 90 MHz, less the gate's early clock).
+     - sign-off ``slack`` (clock gate enables group, ``make worst-paths``)
+   * - G-5
+     - The census counts a unit gate's registers as gated even where they
+       keep a hold multiplexer, so a unit can score 100% while held
+       registers still clock on every busy cycle.
+     - minor
+     - The census reports held registers that keep a multiplexer behind a
+       gate apart from those gated by their own condition.
+     - ``make cell-census``
+   * - G-6
+     - "Shallow logic", "wide compare" and the units that a unit gate
+       covers were not defined, so the rules could not be checked.
+     - minor
+     - The plan names the units with a unit gate and bounds an enable at
+       about six levels with 1.0 ns of setup slack at 90 MHz after
+       placement.
+     - placement stage report and sign-off ``slack``
+   * - G-7
+     - The gates change every unit's RTL and the clock tree after the
+       netlist freeze, so the base would no longer be signed off from the
+       frozen netlist and the ECO's baseline and figures go stale.
+     - serious
+     - The RTL is frozen again for release 1.1 at the commit that completes
+       the gates, both revisions are rebuilt from it, and the raised
+       revision is reached by new ECO rounds with a new frozen start.
+     - release run ``release-1.1``

@@ -328,51 +328,74 @@ pins take most of the clock tree's power. Synthesis infers no gate, so each
 gate is a ``clk_gate`` instance in the RTL. The rules are:
 
 - A group of registers of 8 bits or more that loads under one condition is
-  clocked through a gate whose enable is exactly that condition. The group
-  then loads on every edge of its gated clock, and its hold multiplexer is
-  removed.
-- A unit whose pipeline idles between lines, rows or frames is gated as a
-  whole, with the OR of the valid bits in flight and of ``~rst_n`` as the
-  enable. Group gates inside such a unit hang below its gate.
+  clocked through a gate whose enable is exactly that condition, in the
+  group's own clock domain. The group then loads on every edge of its gated
+  clock, and its hold multiplexer is removed. A register whose condition is
+  narrower than its gate's enable keeps its multiplexer.
+- A unit whose pipeline idles between lines, rows or frames (``hfilter``,
+  ``vaccum``, ``tile_writer`` and the compositor's pixel pipeline) is gated
+  as a whole. The enable of such a gate is the OR of every load condition of
+  the registers below it: the unit's own valid bits, the upstream unit's
+  registered valid, any start or run state, and ``~rst_n``. Group gates
+  inside such a unit hang below its gate.
+- The stages that take a port (the input skid buffer and ``in_ready``, the
+  output skid buffer and ``out_valid``) and anything that starts work on its
+  own (the raster generator) never sit below a unit gate. Their groups get
+  gates of their own.
 - Registers that load in every cycle, groups under 8 bits, the flops of
   every ``sync_2ff`` and ``reset_sync``, and the flops that compute a gate's
-  enable stay on the free-running clock.
-- An enable comes from registers through shallow logic, never from SRAM
-  read data, from a synchronizer's first stage or from a wide compare.
-  Where a group's only load condition is such a late signal, the group keeps
-  its multiplexer.
+  enable stay on the free-running clock. A group of 8 bits or more is gated
+  even inside a unit gate.
+- An enable comes from registers or from input ports, through at most
+  about six levels of logic, and must keep 1.0 ns of setup slack at 90 MHz
+  after placement. It never comes from SRAM read data or from a
+  synchronizer's first stage. An enable from ``in_valid`` has the input
+  link's budget (11.111 - 4.4 - 0.333 = 6.4 ns at 90 MHz, less the gate's
+  early clock).
 - Every gate takes ``scan_en`` on its test enable, so all gates pass the
   clock in scan shift and every flop shifts. In capture the gates work as in
   the functional mode.
 
-In ``reg_port``, the request register, the processor's read data and the
-core's return data each get a gate in their own clock domain. Their enables
-are the link's state, which already waits for the synchronized level, so no
-gate reads a synchronizer's first stage. The two ``sync_2ff``, the request
-level and its tag, the acknowledge and both state machines stay on the free
-clocks, because a crossing must go on resolving while its side is idle.
+In ``reg_port``, the request register and the processor's read data are
+gated on ``clk_reg`` and the core's return data on ``clk_core``. Each gate's
+enable is the load condition that the register had before, in its own
+domain: the request register loads when the link takes a new request, the
+read data when the processor side takes an acknowledge, and the return data
+when the core side serves a request. No enable reads a signal of the other
+domain other than through the second stage of its ``sync_2ff``. The two
+``sync_2ff``, the request level and its tag, the acknowledge and both state
+machines stay on the free clocks, because a crossing must go on resolving
+while its side is idle.
 
 The SRAM clocks are not gated. Each SRAM branch leaves its tap's pad chain at
 the point that gives the advance of 0.9 to 1.0 ns (see Clock tree), and a
-gate in the branch would add its own delay and spread to that window. The
-macros draw little power on an edge without an access, because their enables
-are low then.
+gate in the branch would add its own delay and spread to that window. On an
+edge with its enable pins low the macro's clock pin draws no power in the
+kit's Liberty views (the rows with ``A_MEN`` low read 0 to 2.4, against 92 to
+129 with an access), so only the branch buffers toggle.
 
 The latch-based gate passes the clock's rising edge only while its enable
 was high before that edge, so an enable path is timed like any other
 register input, but to the gate's clock pin. The gate sits above the tree
 below it, and its clock arrives about 0.3 to 0.5 ns ahead of its registers
 at the slow corner, which that path loses. The placer puts each gate by its
-registers. The tree builder then builds the tree below every gate first and
-the trees below the taps after, so the taps allow for the gates' delay, as
-they did for the first 28 gates.
+registers. The tree builder builds the trees below the gates first, deepest
+gate first, so that a gate's tree is built knowing the trees of the gates
+below it, then the trees below the taps, which therefore allow for the
+gates' delay.
+
+This is a change of the RTL after its freeze, made for the requirements'
+clock gating throughout. The RTL is frozen again for release 1.1 at the
+commit that completes the gates, both revisions are rebuilt from it, and the
+base is signed off from its netlist. The raised revision is reached again by
+ECO rounds on that base layout.
 
 The table gives each unit's share as ``make cell-census`` counted it on the
 routed layout of release 1.0 (run ``route-04-reset-rework``). A register
 counts as able to hold (held) when its D input equals its Q under some
 condition of its input cone, which is the form that ``if (enable) q <= d``
 takes after synthesis. Release 1.1 aims at 90% of the held registers behind
-a gate in every unit. Its figures are given in section Clock gating results.
+a gate in every unit. A register counts as gated when a gate clocks it, whether its own group's gate or a unit gate only, and the census reports held registers that still keep a multiplexer behind a gate apart.
 
 .. list-table::
    :header-rows: 1
@@ -787,11 +810,12 @@ along the middle of the central channel. The trunk has a stop in each bank
 column and one in each outer zone, and a repeater wherever a stretch of wire
 would pass 450 um. Its nets route on Metal4 and Metal5.
 
-Each stop feeds a tap buffer. The tree builder builds the trees below the 28
-clock gates first, and then the trees below the taps, which therefore allow
-for the gates' delay. It keeps at most 8 pins on a net and bounds skew at
-0.1 ns. Pad buffers between each stop and its tap then bring every tap to the
-latency of the latest one. The tree is judged on global routes, because the
+Each stop feeds a tap buffer. The tree builder builds the trees below the
+clock gates first, one level of nesting at a time from the deepest, and then
+the trees below the taps, which therefore allow for the gates' delay. It
+keeps at most 8 pins on a net and bounds skew at 0.1 ns. Pad buffers
+between each stop and its tap then bring every tap to the latency of the
+latest one. The tree is judged on global routes, because the
 placement's wire estimate does not know that the trunk runs on the upper
 layers.
 
