@@ -102,7 +102,7 @@ $(STAMP)/cts.$(CTS_KEY): $(STAMP)/place.$(PLACE_KEY)
 	@rm -f $(STAMP)/cts.*
 	@echo "cts: log $(BUILD)/4_cts.log"
 	@$(FLOW_ENV) $(call PNR_RUN,flow/cts.tcl,$(BUILD)/4_cts.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
-	@grep -E "^(clocks: (taps|SRAM|clk_)|sram:|timing:)|Design area" $(BUILD)/4_cts.log
+	@grep -E "^(clocks: (taps|SRAM|clk_|[0-9]+ gates)|sram:|timing:)|Design area" $(BUILD)/4_cts.log
 	@touch $@
 
 $(STAMP)/groute.$(GROUTE_KEY): $(STAMP)/cts.$(CTS_KEY)

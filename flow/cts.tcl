@@ -162,16 +162,37 @@ dict for {region entries} $sram_pins {
 }
 detailed_placement
 
-# Build the trees behind the clock gates first, so that the trees of the taps
-# see the gates' own delay, then the taps' trees and the clk_reg tree.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[gate_cell $inst]} {
-    lappend gated_nets [[output_net $inst GCLK] getName]
+# Give every clock gate its depth: the number of gates above it.
+set gate_depth [dict create]
+set gates [lmap inst [$block getInsts] {expr {[gate_cell $inst] ? $inst : [continue]}}]
+foreach gate $gates {
+  set depth 0
+  set above $gate
+  while {$depth <= [llength $gates]} {
+    set driver NULL
+    foreach iterm [[[$above findITerm CLK] getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![gate_cell $driver]} {
+      break
+    }
+    incr depth
+    set above $driver
   }
+  dict lappend gate_depth $depth [[output_net $gate GCLK] getName]
 }
+
+# Build the trees behind the clock gates first, one depth at a time from the
+# deepest, so that each tree sees the delay of the gates and trees below it.
+# The taps' trees and the clk_reg tree follow.
 set tree_args [list -sink_clustering_size $cluster_size {*}$::env(FLOW_CTS_ARGS)]
-clock_tree_synthesis {*}$tree_args -clk_nets $gated_nets
+foreach depth [lsort -integer -decreasing [dict keys $gate_depth]] {
+  set nets [dict get $gate_depth $depth]
+  puts "clocks: [llength $nets] gates at depth $depth"
+  clock_tree_synthesis {*}$tree_args -clk_nets $nets
+}
 clock_tree_synthesis {*}$tree_args -clk_nets $tap_nets
 clock_tree_synthesis {*}$tree_args -clk_nets [[[$block findBTerm clk_reg] getNet] getName]
 set_propagated_clock [all_clocks]
