@@ -31,6 +31,23 @@ module hfilter #(parameter int LUMA_TAPS = 6) (
 
   logic filter_clk;
   logic filter_enable;
+  logic window_clk;
+  logic window_enable;
+  logic start_clk;
+  logic start_enable;
+  logic position_clk;
+  logic position_enable;
+  logic tail_clk;
+  logic tail_enable;
+  logic walk_clk;
+  logic walk_enable;
+  logic stage1_clk;
+  logic pair_clk;
+  logic pair_enable;
+  logic stage2_clk;
+  logic stage3_clk;
+  logic output_clk;
+  logic handout_clk;
 
   logic accept;
   logic issue;
@@ -210,58 +227,140 @@ module hfilter #(parameter int LUMA_TAPS = 6) (
     end
   end
 
-  // line and tail state
-  always_ff @(posedge filter_clk or negedge rst_n) begin
+  // Clock each group of the line and the tail only when it loads. These gates
+  // and those of the stages below sit under the filter's own gate. The enables
+  // that carry accept or line_issue pass the 12-bit span compares, which makes
+  // them the latest enables of the unit.
+  assign window_enable = accept;
+
+  assign start_enable = accept & li_first;
+
+  assign position_enable = (accept & li_first) | line_issue;
+
+  assign tail_enable = accept & li_last;
+
+  assign walk_enable = (accept & li_last) | tail_active;
+
+  clk_gate u_window_gate (
+    .clk       (filter_clk),
+    .enable    (window_enable),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  clk_gate u_start_gate (
+    .clk       (filter_clk),
+    .enable    (start_enable),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  clk_gate u_position_gate (
+    .clk       (filter_clk),
+    .enable    (position_enable),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  clk_gate u_tail_gate (
+    .clk       (filter_clk),
+    .enable    (tail_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  clk_gate u_walk_gate (
+    .clk       (filter_clk),
+    .enable    (walk_enable),
+    .scan_en   (scan_en),
+    .gated_clk (walk_clk)
+  );
+
+  // shift the window
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p <= LUMA_TAPS; p++) begin
         line_luma[p] <= '0;
-        tail_luma[p] <= '0;
       end
       for (int p = 0; p < 4; p++) begin
         line_cb[p] <= '0;
         line_cr[p] <= '0;
-        tail_cb[p] <= '0;
-        tail_cr[p] <= '0;
       end
       line_beats <= '0;
+    end else begin
+      line_luma <= luma_shifted;
+      line_cb <= cb_shifted;
+      line_cr <= cr_shifted;
+      line_beats <= beats_after;
+    end
+  end
+
+  // take the step at the first beat
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
       line_step <= '0;
+    end else begin
+      line_step <= hstep;
+    end
+  end
+
+  // move to the next output position
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
       line_position <= '0;
       line_position_next <= '0;
       line_x <= '0;
-      line_pending <= 1'b0;
-      tail_beats <= '0;
-      tail_step <= '0;
-      tail_position <= '0;
-      tail_x <= '0;
-      tail_active <= 1'b0;
     end else begin
-      if (accept) begin
-        line_luma <= luma_shifted;
-        line_cb <= cb_shifted;
-        line_cr <= cr_shifted;
-        line_beats <= beats_after;
-      end
-
-      line_step <= step_after;
       line_position <= position_after;
       line_position_next <= position_next_after;
       line_x <= x_after;
-      line_pending <= pending_after & ~(accept & li_last);
+    end
+  end
 
-      if (accept && li_last) begin
-        tail_luma <= luma_shifted;
-        tail_cb <= cb_shifted;
-        tail_cr <= cr_shifted;
-        tail_beats <= beats_after;
-        tail_step <= step_after;
-        tail_position <= position_after;
-        tail_x <= x_after;
-        tail_active <= pending_after;
-      end else if (tail_active) begin
-        tail_position <= tail_position + 19'(tail_step);
-        tail_x <= tail_x + 7'd1;
-        tail_active <= (tail_x != LAST_X);
+  // keep the line pending until its last output or its end
+  always_ff @(posedge filter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_pending <= 1'b0;
+    end else begin
+      line_pending <= pending_after & ~(accept & li_last);
+    end
+  end
+
+  // hand the ended line to the tail
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p <= LUMA_TAPS; p++) begin
+        tail_luma[p] <= '0;
       end
+      for (int p = 0; p < 4; p++) begin
+        tail_cb[p] <= '0;
+        tail_cr[p] <= '0;
+      end
+      tail_beats <= '0;
+      tail_step <= '0;
+    end else begin
+      tail_luma <= luma_shifted;
+      tail_cb <= cb_shifted;
+      tail_cr <= cr_shifted;
+      tail_beats <= beats_after;
+      tail_step <= step_after;
+    end
+  end
+
+  // walk the tail to the last output
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_position <= '0;
+      tail_x <= '0;
+      tail_active <= 1'b0;
+    end else if (accept && li_last) begin
+      tail_position <= position_after;
+      tail_x <= x_after;
+      tail_active <= pending_after;
+    end else begin
+      tail_position <= tail_position + 19'(tail_step);
+      tail_x <= tail_x + 7'd1;
+      tail_active <= (tail_x != LAST_X);
     end
   end
 
@@ -319,33 +418,57 @@ module hfilter #(parameter int LUMA_TAPS = 6) (
   // stage 1: taps and phases
   // An even pixel takes Cb and keeps the pair's Cr taps for the odd pixel, so
   // both use the window at the even pixel's position.
+  assign pair_enable = issue & ~odd;
+
+  clk_gate u_stage1_gate (
+    .clk       (filter_clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (stage1_clk)
+  );
+
+  clk_gate u_pair_gate (
+    .clk       (filter_clk),
+    .enable    (pair_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
   always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int k = 0; k < LUMA_TAPS; k++) begin
         stage1_luma[k] <= '0;
       end
       stage1_luma_phase <= '0;
       for (int k = 0; k < 3; k++) begin
         stage1_chroma[k] <= '0;
-        pair_cr[k] <= '0;
       end
       stage1_chroma_phase <= '0;
+    end else begin
+      stage1_luma <= luma_tap;
+      stage1_luma_phase <= phase_bits[7:5];
+      stage1_chroma <= odd ? pair_cr : cb_tap;
+      stage1_chroma_phase <= chroma_phase;
+    end
+  end
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        pair_cr[k] <= '0;
+      end
       pair_phase <= '0;
     end else begin
-      stage1_valid <= issue;
-
-      if (issue) begin
-        stage1_luma <= luma_tap;
-        stage1_luma_phase <= phase_bits[7:5];
-        stage1_chroma <= odd ? pair_cr : cb_tap;
-        stage1_chroma_phase <= chroma_phase;
-      end
-
-      if (issue && !odd) begin
-        pair_cr <= cr_tap;
-        pair_phase <= phase_bits[8:6];
-      end
+      pair_cr <= cr_tap;
+      pair_phase <= phase_bits[8:6];
     end
   end
 
@@ -354,9 +477,23 @@ module hfilter #(parameter int LUMA_TAPS = 6) (
 
   assign chroma_weights = chroma_coef[stage1_chroma_phase];
 
+  clk_gate u_stage2_gate (
+    .clk       (filter_clk),
+    .enable    (stage1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_clk)
+  );
+
   always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int k = 0; k < LUMA_TAPS; k++) begin
         luma_product[k] <= '0;
       end
@@ -364,15 +501,11 @@ module hfilter #(parameter int LUMA_TAPS = 6) (
         chroma_product[k] <= '0;
       end
     end else begin
-      stage2_valid <= stage1_valid;
-
-      if (stage1_valid) begin
-        for (int k = 0; k < LUMA_TAPS; k++) begin
-          luma_product[k] <= $signed({1'b0, stage1_luma[k]}) * $signed(luma_weights[k]);
-        end
-        for (int k = 0; k < 3; k++) begin
-          chroma_product[k] <= $signed({1'b0, stage1_chroma[k]}) * $signed(chroma_weights[k]);
-        end
+      for (int k = 0; k < LUMA_TAPS; k++) begin
+        luma_product[k] <= $signed({1'b0, stage1_luma[k]}) * $signed(luma_weights[k]);
+      end
+      for (int k = 0; k < 3; k++) begin
+        chroma_product[k] <= $signed({1'b0, stage1_chroma[k]}) * $signed(chroma_weights[k]);
       end
     end
   end
@@ -396,20 +529,30 @@ module hfilter #(parameter int LUMA_TAPS = 6) (
 
   assign chroma_sum = 22'(chroma_product[0]) + 22'(chroma_product[1]) + 22'(chroma_product[2]);
 
+  clk_gate u_stage3_gate (
+    .clk       (filter_clk),
+    .enable    (stage2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage3_clk)
+  );
+
   always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int g = 0; g < QUADS; g++) begin
         stage3_luma[g] <= '0;
       end
       stage3_chroma <= '0;
     end else begin
-      stage3_valid <= stage2_valid;
-
-      if (stage2_valid) begin
-        stage3_luma <= luma_quad;
-        stage3_chroma <= chroma_sum;
-      end
+      stage3_luma <= luma_quad;
+      stage3_chroma <= chroma_sum;
     end
   end
 
@@ -422,48 +565,85 @@ module hfilter #(parameter int LUMA_TAPS = 6) (
   end
 
   // line descriptors, taken at the first beat and handed out at x = 0
-  always_ff @(posedge filter_clk or negedge rst_n) begin
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_slot[0] <= '0;
-      desc_slot[1] <= '0;
       desc_write <= 1'b0;
-      desc_read <= 1'b0;
     end else begin
-      if (accept && li_first) begin
-        desc_slot[desc_write] <= li_desc;
-        desc_write <= ~desc_write;
-      end
+      desc_write <= ~desc_write;
+    end
+  end
 
-      if (line_start) begin
-        desc_read <= ~desc_read;
+  for (genvar k = 0; k < 2; k++) begin : g_desc
+    logic       desc_clk;
+    logic       desc_enable;
+    line_desc_t held;
+
+    assign desc_enable = accept & li_first & (desc_write == 1'(k));
+
+    clk_gate u_desc_gate (
+      .clk       (filter_clk),
+      .enable    (desc_enable),
+      .scan_en   (scan_en),
+      .gated_clk (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= li_desc;
       end
     end
+
+    assign desc_slot[k] = held;
   end
 
   // outputs
   assign line_start = stage3_valid & (hf_x == LAST_X);
 
-  // hf_x resets to the last position, so that the first output after a reset
-  // is x = 0.
+  clk_gate u_output_gate (
+    .clk       (filter_clk),
+    .enable    (stage3_valid),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  clk_gate u_handout_gate (
+    .clk       (filter_clk),
+    .enable    (line_start),
+    .scan_en   (scan_en),
+    .gated_clk (handout_clk)
+  );
+
   always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       hf_valid <= 1'b0;
+    end else begin
+      hf_valid <= stage3_valid;
+    end
+  end
+
+  // hf_x resets to the last position, so that the first output after a reset
+  // is x = 0.
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       hf_x <= LAST_X;
       hf_luma <= '0;
       hf_chroma <= '0;
-      hf_desc <= '0;
     end else begin
-      hf_valid <= stage3_valid;
+      hf_x <= (hf_x == LAST_X) ? 7'd0 : hf_x + 7'd1;
+      hf_luma <= round_clip(luma_total);
+      hf_chroma <= round_clip(23'(stage3_chroma));
+    end
+  end
 
-      if (stage3_valid) begin
-        hf_x <= (hf_x == LAST_X) ? 7'd0 : hf_x + 7'd1;
-        hf_luma <= round_clip(luma_total);
-        hf_chroma <= round_clip(23'(stage3_chroma));
-      end
-
-      if (line_start) begin
-        hf_desc <= desc_slot[desc_read];
-      end
+  always_ff @(posedge handout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hf_desc <= '0;
+      desc_read <= 1'b0;
+    end else begin
+      hf_desc <= desc_slot[desc_read];
+      desc_read <= ~desc_read;
     end
   end
 

@@ -51,6 +51,18 @@ module line_input (
   logic  accept;
   logic  take;
   logic  head_load;
+  logic  head_clk;
+  logic  head_enable;
+  logic  skid_clk;
+  logic  skid_enable;
+
+  logic  line_clk;
+  logic  line_enable;
+  logic  beat_clk;
+  logic  beat_enable;
+  logic  desc_clk;
+  logic  desc_enable;
+  logic  frame_update;
 
   logic [11:0] shown_copy;
 
@@ -135,9 +147,7 @@ module line_input (
     if (!link_rst_n) begin
       in_ready <= 1'b0;
       skid_valid <= 1'b0;
-      skid_beat <= '0;
       head_valid <= 1'b0;
-      head_beat <= '0;
     end else begin
       if (head_load) begin
         head_valid <= skid_valid | accept;
@@ -147,18 +157,59 @@ module line_input (
         skid_valid <= 1'b1;
         in_ready <= 1'b0;
       end
-
-      if (head_load && skid_valid) begin
-        head_beat <= skid_beat;
-      end else if (head_load && accept) begin
-        head_beat <= in_beat;
-      end
-
-      if (!head_load && accept) begin
-        skid_beat <= in_beat;
-      end
     end
   end
+
+  // Clock the beat registers only for a beat that moves in. The head register
+  // also loads while it is empty, which the line gate below does not cover, so
+  // both gates take the free-running clock. in_valid reaches their enables
+  // straight from the port, within the input link's 40% budget.
+  assign head_enable = head_load & (skid_valid | accept);
+
+  assign skid_enable = ~head_load & accept;
+
+  clk_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_enable),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  clk_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_enable),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      head_beat <= '0;
+    end else begin
+      head_beat <= skid_valid ? skid_beat : in_beat;
+    end
+  end
+
+  always_ff @(posedge skid_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      skid_beat <= '0;
+    end else begin
+      skid_beat <= in_beat;
+    end
+  end
+
+  // Clock the lookup, the frame states and the filter's beat register while a
+  // beat waits in the head register or for the filter. The clock also runs
+  // during reset, so that a simulation whose reset is low from time zero still
+  // loads the reset values.
+  assign line_enable = ~rst_n | head_valid | li_valid;
+
+  clk_gate u_line_gate (
+    .clk       (clk),
+    .enable    (line_enable),
+    .scan_en   (scan_en),
+    .gated_clk (line_clk)
+  );
 
   // shown buffers from the compositor
   always_ff @(posedge clk or negedge rst_n) begin
@@ -297,35 +348,68 @@ module line_input (
     end
   end
 
-  // update the frame state table
-  always_ff @(posedge clk or negedge rst_n) begin
+  // update a flow's frame state at the first beat of a used line or a new frame
+  assign frame_update = burst_start & (new_frame | line_used);
+
+  for (genvar f = 0; f < FLOWS; f++) begin : g_flow
+    logic       flow_clk;
+    frame_t     held_state;
+    logic [7:0] held_luma_phase;
+    logic [5:0] held_luma_row;
+    logic [7:0] held_chroma_phase;
+    logic [4:0] held_chroma_row;
+    logic       held_first;
+    logic       held_buffer;
+
+    clk_gate u_flow_gate (
+      .clk       (line_clk),
+      .enable    (frame_update & flow_hit[f]),
+      .scan_en   (scan_en),
+      .gated_clk (flow_clk)
+    );
+
+    always_ff @(posedge flow_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_state <= FRAME_WAIT;
+        held_luma_phase <= '0;
+        held_luma_row <= '0;
+        held_chroma_phase <= '0;
+        held_chroma_row <= '0;
+        held_first <= 1'b0;
+        held_buffer <= 1'b0;
+      end else begin
+        held_state <= (line_used && tile_done) ? FRAME_DONE : FRAME_FILL;
+        held_first <= ~line_used;
+        held_buffer <= start_buffer;
+        held_luma_phase <= luma_use ? luma_end[7:0] : start_luma_phase;
+        held_luma_row <= luma_row_next;
+        held_chroma_phase <= chroma_use ? chroma_end[7:0] : start_chroma_phase;
+        held_chroma_row <= chroma_row_next;
+      end
+    end
+
+    assign frame_state[f] = held_state;
+
+    assign luma_phase[f] = held_luma_phase;
+
+    assign luma_row[f] = held_luma_row;
+
+    assign chroma_phase[f] = held_chroma_phase;
+
+    assign chroma_row[f] = held_chroma_row;
+
+    assign frame_first[f] = held_first;
+
+    assign frame_buffer[f] = held_buffer;
+  end
+
+  // keep the field of the burst that started each flow's frame
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int f = 0; f < FLOWS; f++) begin
-        frame_state[f] <= FRAME_WAIT;
-        luma_phase[f] <= '0;
-        luma_row[f] <= '0;
-        chroma_phase[f] <= '0;
-        chroma_row[f] <= '0;
-        frame_first[f] <= 1'b0;
-        frame_buffer[f] <= 1'b0;
         frame_field[f] <= 1'b0;
       end
-    end else if (burst_start && (new_frame || line_used)) begin
-      for (int f = 0; f < FLOWS; f++) begin
-        if (flow_hit[f]) begin
-          frame_state[f] <= (line_used && tile_done) ? FRAME_DONE : FRAME_FILL;
-          frame_first[f] <= ~line_used;
-          frame_buffer[f] <= start_buffer;
-          luma_phase[f] <= luma_use ? luma_end[7:0] : start_luma_phase;
-          luma_row[f] <= luma_row_next;
-          chroma_phase[f] <= chroma_use ? chroma_end[7:0] : start_chroma_phase;
-          chroma_row[f] <= chroma_row_next;
-          if (new_frame) begin
-            frame_field[f] <= head_beat.field;
-          end
-        end
-      end
-    end else if (burst_start && skip_frame) begin
+    end else if (burst_start && (new_frame || skip_frame)) begin
       for (int f = 0; f < FLOWS; f++) begin
         if (flow_hit[f]) begin
           frame_field[f] <= head_beat.field;
@@ -343,41 +427,72 @@ module line_input (
 
   assign beat_last = head_beat.eol | (left_now == 9'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_burst <= 1'b0;
       burst_used <= 1'b0;
-      beats_left <= '0;
     end else if (take) begin
       in_burst <= ~head_beat.eol;
       burst_used <= beat_used;
-      if (beat_used) begin
-        beats_left <= left_now - 9'd1;
-      end
+    end
+  end
+
+  // clock the count and the beat to the filter for each used beat
+  assign beat_enable = take & beat_used;
+
+  clk_gate u_beat_gate (
+    .clk       (line_clk),
+    .enable    (beat_enable),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beats_left <= '0;
+    end else begin
+      beats_left <= left_now - 9'd1;
     end
   end
 
   // beats to the filter
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       li_valid <= 1'b0;
+    end else if (take && beat_used) begin
+      li_valid <= 1'b1;
+    end else if (li_ready) begin
+      li_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
       li_data <= '0;
       li_first <= 1'b0;
       li_last <= 1'b0;
+    end else begin
+      li_data <= head_beat.data;
+      li_first <= ~in_burst;
+      li_last <= beat_last;
+    end
+  end
+
+  // load the descriptor at the first beat of a used line
+  assign desc_enable = burst_start & line_used;
+
+  clk_gate u_desc_gate (
+    .clk       (line_clk),
+    .enable    (desc_enable),
+    .scan_en   (scan_en),
+    .gated_clk (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk or negedge rst_n) begin
+    if (!rst_n) begin
       li_desc <= '0;
     end else begin
-      if (take && beat_used) begin
-        li_valid <= 1'b1;
-        li_data <= head_beat.data;
-        li_first <= ~in_burst;
-        li_last <= beat_last;
-      end else if (li_ready) begin
-        li_valid <= 1'b0;
-      end
-
-      if (burst_start && line_used) begin
-        li_desc <= desc;
-      end
+      li_desc <= desc;
     end
   end
 

@@ -55,6 +55,10 @@ module tile_writer (
     return sum[16] ? 8'hff : 8'(sum >> 8);
   endfunction
 
+  logic                         writer_clk;
+  logic                         writer_enable;
+  logic                         bus_clk;
+
   logic [7:0]                   luma_byte;
   logic [7:0]                   chroma_byte;
   logic [6:0][7:0]              luma_pack;
@@ -79,23 +83,71 @@ module tile_writer (
   logic                         handover;
   logic [11:0]                  shown_buffer_q;
 
+  // Clock the writer while row values, queued words, a bus word or a hand-over
+  // are in flight. The clock also runs during reset, so that a simulation whose
+  // reset is low from time zero still loads the reset values.
+  assign writer_enable = ~rst_n
+                       | row_luma_valid | row_chroma_valid
+                       | (count != '0) | wb_valid
+                       | tile_done | handover_pending;
+
+  clk_gate u_writer_gate (
+    .clk       (clk),
+    .enable    (writer_enable),
+    .scan_en   (scan_en),
+    .gated_clk (writer_clk)
+  );
+
   assign luma_byte = rounded(row_luma_acc);
 
   assign chroma_byte = rounded(row_chroma_acc);
 
   // collect positions 8k to 8k+6, the eighth completes the word
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      luma_pack <= '0;
-      chroma_pack <= '0;
-    end else begin
-      if (row_luma_valid & (row_luma_x[2:0] != 3'd7)) begin
-        luma_pack[row_luma_x[2:0]] <= luma_byte;
-      end
-      if (row_chroma_valid & (row_chroma_x[2:0] != 3'd7)) begin
-        chroma_pack[row_chroma_x[2:0]] <= chroma_byte;
+  for (genvar i = 0; i < 7; i++) begin : g_pack
+    logic       luma_clk;
+    logic       luma_enable;
+    logic [7:0] luma_held;
+    logic       chroma_clk;
+    logic       chroma_enable;
+    logic [7:0] chroma_held;
+
+    assign luma_enable = row_luma_valid & (row_luma_x[2:0] == 3'(i));
+
+    assign chroma_enable = row_chroma_valid & (row_chroma_x[2:0] == 3'(i));
+
+    clk_gate u_luma_gate (
+      .clk       (writer_clk),
+      .enable    (luma_enable),
+      .scan_en   (scan_en),
+      .gated_clk (luma_clk)
+    );
+
+    clk_gate u_chroma_gate (
+      .clk       (writer_clk),
+      .enable    (chroma_enable),
+      .scan_en   (scan_en),
+      .gated_clk (chroma_clk)
+    );
+
+    always_ff @(posedge luma_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        luma_held <= '0;
+      end else begin
+        luma_held <= luma_byte;
       end
     end
+
+    always_ff @(posedge chroma_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chroma_held <= '0;
+      end else begin
+        chroma_held <= chroma_byte;
+      end
+    end
+
+    assign luma_pack[i] = luma_held;
+
+    assign chroma_pack[i] = chroma_held;
   end
 
   assign luma_push = row_luma_valid & (row_luma_x[2:0] == 3'd7);
@@ -120,19 +172,42 @@ module tile_writer (
 
   assign count_next = count + COUNT_BITS'(luma_push) + COUNT_BITS'(chroma_push) - COUNT_BITS'(pop);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock each entry only for the word written into it
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
+    logic   entry_clk;
+    logic   luma_here;
+    logic   chroma_here;
+    write_t held;
+
+    assign luma_here = luma_push & (write_pointer == POINTER_BITS'(k));
+
+    assign chroma_here = chroma_push & (write_pointer + POINTER_BITS'(luma_push) == POINTER_BITS'(k));
+
+    clk_gate u_entry_gate (
+      .clk       (writer_clk),
+      .enable    (luma_here | chroma_here),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= chroma_here ? chroma_entry : luma_entry;
+      end
+    end
+
+    assign queue[k] = held;
+  end
+
+  // advance the pointers and the count
+  always_ff @(posedge writer_clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (luma_push) begin
-        queue[write_pointer] <= luma_entry;
-      end
-      if (chroma_push) begin
-        queue[write_pointer + POINTER_BITS'(luma_push)] <= chroma_entry;
-      end
       write_pointer <= write_pointer + POINTER_BITS'(luma_push) + POINTER_BITS'(chroma_push);
       read_pointer <= read_pointer + POINTER_BITS'(pop);
       count <= count_next;
@@ -140,19 +215,30 @@ module tile_writer (
   end
 
   // hold back a word for the bank written in the last cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_bus_gate (
+    .clk       (writer_clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (bus_clk)
+  );
+
+  always_ff @(posedge writer_clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
+    end else begin
+      wb_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
+    if (!rst_n) begin
       wb_bank <= '0;
       wb_addr <= '0;
       wb_data <= '0;
     end else begin
-      wb_valid <= pop;
-      if (pop) begin
-        wb_bank <= queue[read_pointer].bank;
-        wb_addr <= queue[read_pointer].addr;
-        wb_data <= queue[read_pointer].data;
-      end
+      wb_bank <= queue[read_pointer].bank;
+      wb_addr <= queue[read_pointer].addr;
+      wb_data <= queue[read_pointer].data;
     end
   end
 
@@ -160,7 +246,7 @@ module tile_writer (
   // the last one the fixed delay to reach the bank.
   assign handover = handover_pending & (handover_words == '0) & (handover_delay == 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge writer_clk or negedge rst_n) begin
     if (!rst_n) begin
       handover_pending <= 1'b0;
       handover_flow <= '0;
