@@ -596,3 +596,4 @@ trace-compare-selftest: $(TRACE_DIR)/reference/files.txt
 	  [ ! -s $(TRACE_DIR)/selftest/register_map.trace ]; then \
 	  echo "selftest: the traces did not differ"; exit 1; fi
 	@echo "selftest: the trace comparison found the inverted output bit, as it must"
+include verif/link.mk
