@@ -509,10 +509,12 @@ A core reset (``rst_core_n`` low):
   ways. If the core finished it before entering reset, ``reg_ack`` can still
   rise for it, and a write is then undone by the reset. Otherwise the access
   is made again after the reset ends, against the default register values,
-  and then acknowledged. When ``rst_core_n`` falls between a ``clk_reg`` edge
-  and a ``clk_core`` edge that follows it within about 2 ns, the access can
-  be made twice after the reset, with the same address and data, before
-  ``reg_ack`` rises. A write then lands with its own value, but a write of
+  and then acknowledged. After a core reset the access can be made twice,
+  with the same address and data, before ``reg_ack`` rises. With both
+  synchronizers resolving on their first edge this takes a reset that falls
+  between a ``clk_reg`` edge and a ``clk_core`` edge that follows it within
+  about 2 ns, but a synchronizer that resolves one edge late widens that
+  window to about one ``clk_core`` cycle. A write then lands with its own value, but a write of
   ones to ``STATUS`` also clears a flag that was set between the two.
   ``reg_ack`` rises for no other access while the core is in reset.
 - leaves an access whose ``reg_ack`` is already high complete. ``reg_ack`` and
