@@ -646,22 +646,25 @@ Known weaknesses of the testbench:
   Eight runs on copies of the RTL with either of the two ``match`` mutants
   found no read that took the bypass, because their false matches never
   meet a read either.
-- The register link's branch for an acknowledge seen while it flushes after
-  a core reset and its stale-tag branch (``LINK_CHECK`` to ``LINK_STALE``)
-  are never taken, and no stimulus at the stated clock frequencies can take
-  them in a zero-delay simulation. The core is reset at the third
-  ``clk_core`` edge after ``rst_core_n`` falls (C3), before the link
-  withdraws the request at the third ``clk_reg`` edge (E3), so no
-  acknowledge from before the reset is left. The core can serve the
-  withdrawn request once more only after a pulse that lies between a
-  ``clk_reg`` edge and a ``clk_core`` edge less than 2.2 ns after it (at
-  86.5 MHz). It then leaves reset at C5, takes the request at C8 and
-  acknowledges at C11, which ``u_ack_sync`` passes to the link at E8. The
-  link is then idle, between the end of the flush and the next request.
-  The branches guard against a synchronizer that resolves a cycle late, which
-  a simulation does not model. The ``core_reset`` run also passes with the
-  tag comparison removed, and a run with ``clk_reg`` at 28 ns, outside the
-  specification, did take the flush branch.
+- No bench run takes the register link's branch for an acknowledge seen
+  while it flushes after a core reset, or its stale-tag branch
+  (``LINK_CHECK`` to ``LINK_STALE``), because in a zero-delay simulation the
+  core is reset at the third ``clk_core`` edge after ``rst_core_n`` falls,
+  before the link withdraws the request at the third ``clk_reg`` edge, and
+  no acknowledge from before the reset is left. ``make bench-link`` covers
+  them outside the sign-off bench. It replaces the link's two ``sync_2ff``
+  with a model whose first stage keeps its old value on about half of the
+  edges after an input change, from a core reset until 16 ``clk_reg`` edges
+  after it, binds a monitor into ``reg_port`` that checks every access
+  against the interface specification, and runs every bench run with them.
+  Each of its three ``core_reset`` seeds takes both branches (1 to 5 stale
+  tags and 58 to 66 flush acknowledges a run), and the copy of ``reg_port``
+  without the tag comparison fails it, because the access is then made a
+  third time after ``reg_ack``. The late rule is generous against silicon,
+  and the other bench runs have no core reset that meets an access. With
+  late resolution everywhere, the bench's own ``core_reset`` stimulus check
+  fails, because it times a reset from the previous access's latency, so
+  the late window covers the core resets only.
 - A core reset can make the withdrawn access a second time, as above, before
   the link makes it again. The testbench sees only the register's value, so
   it cannot tell an access made twice from one made once. The interface
