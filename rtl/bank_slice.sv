@@ -20,6 +20,11 @@ module bank_slice #(parameter logic [3:0] BANK = 4'd0) (
   logic        write_arrives;
   logic        read_hit;
   logic        take_write;
+  logic        access;
+
+  logic        arrival_clk;
+  logic        address_clk;
+  logic        data_clk;
 
   logic        sram_enable;
   logic        sram_write;
@@ -34,23 +39,35 @@ module bank_slice #(parameter logic [3:0] BANK = 4'd0) (
   assign write_arrives = wb_valid && (wb_bank == BANK);
   assign read_hit = rq_valid && (rq_bank == BANK);
   assign take_write = write_valid && !read_hit;
+  assign access = read_hit || take_write;
 
-  // Register the write bus on arrival and hold a write that loses to a read.
-  // The arrival register is the whole write buffer: reads of a bank never
-  // come in consecutive cycles and neither do its writes, so a held write
-  // leaves in the next cycle, before another write can arrive.
+  // Hold a write that loses to a read. The arrival register is the whole
+  // write buffer: reads of a bank never come in consecutive cycles and
+  // neither do its writes, so a held write leaves in the next cycle, before
+  // another write can arrive.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+    end else begin
+      write_valid <= write_arrives || (write_valid && read_hit);
+    end
+  end
+
+  // Register the write bus on arrival
+  clk_gate u_arrival_gate (
+    .clk       (clk),
+    .enable    (write_arrives),
+    .scan_en   (scan_en),
+    .gated_clk (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_addr <= '0;
       write_data <= '0;
     end else begin
-      write_valid <= write_arrives || (write_valid && read_hit);
-
-      if (write_arrives) begin
-        write_addr <= wb_addr;
-        write_data <= wb_data;
-      end
+      write_addr <= wb_addr;
+      write_data <= wb_data;
     end
   end
 
@@ -59,18 +76,41 @@ module bank_slice #(parameter logic [3:0] BANK = 4'd0) (
     if (!rst_n) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
+    end else begin
+      sram_enable <= access;
+      sram_write <= !read_hit;
+    end
+  end
+
+  // Load the address for every access
+  clk_gate u_address_gate (
+    .clk       (clk),
+    .enable    (access),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sram_addr <= '0;
+    end else begin
+      sram_addr <= read_hit ? rq_addr : write_addr;
+    end
+  end
+
+  // Load the data only for a write
+  clk_gate u_data_gate (
+    .clk       (clk),
+    .enable    (take_write),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sram_data <= '0;
     end else begin
-      sram_enable <= read_hit || take_write;
-      sram_write <= !read_hit;
-
-      if (read_hit) begin
-        sram_addr <= rq_addr;
-      end else if (take_write) begin
-        sram_addr <= write_addr;
-        sram_data <= write_data;
-      end
+      sram_data <= write_data;
     end
   end
 

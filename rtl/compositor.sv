@@ -62,6 +62,8 @@ module compositor (
   logic [9:0]  luma_base;
   logic [9:0]  chroma_base;
   logic [3:0]  pending;
+  logic        line_step;
+  logic        line_clk;
 
   logic [11:0][5:0] tile_shadow;
   logic [2:0]  width_next;
@@ -70,6 +72,7 @@ module compositor (
   logic [23:0] alarm_color_next;
   logic [4:0]  border_alpha_next;
   logic [4:0]  alarm_alpha_next;
+  logic        frame_clk;
 
   logic [23:0] bg_active;
   logic [4:0]  alarm_scale;
@@ -90,15 +93,23 @@ module compositor (
   logic        issue;
   logic        issue_words;
   logic        transfer;
+  logic        request;
+  logic        request_clk;
 
   slot_tag_t   tag [5];
 
   logic [11:0][63:0] return_data;
   logic [63:0] returned;
   logic [63:0] luma_hold;
+  logic        luma_return;
+  logic        luma_clk;
   logic        group_start;
+  logic        group_busy;
+  logic        group_clk;
+  logic        group_start_clk;
 
-  logic [2:0][31:0] group_data;
+  logic [1:0][31:0] group_data;
+  logic [31:0] group_last;
   logic [5:0]  group_border;
   logic [1:0]  group_left;
   logic        group_background;
@@ -115,6 +126,8 @@ module compositor (
 
   logic [4:0]  alarm_amount;
   logic [4:0]  border_amount;
+  logic        colour_start;
+  logic        colour_clk;
 
   logic [7:0]  sample_cb;
   logic [7:0]  sample_yl;
@@ -137,6 +150,8 @@ module compositor (
   logic [3:0]  skid_tail;
   logic [3:0]  skid_count;
   logic        load_out;
+  logic        output_load;
+  logic        output_clk;
   logic        skid_push;
   logic        skid_pop;
 
@@ -186,6 +201,8 @@ module compositor (
   assign transfer = out_valid && out_ready;
 
   // Step the raster
+  assign line_step = issue_words && (group == 4'd11) && (column == 2'd3);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b1;
@@ -193,10 +210,6 @@ module compositor (
       chroma_slot <= 1'b0;
       group <= '0;
       column <= '0;
-      tile_line <= '0;
-      tile_row <= '0;
-      luma_base <= '0;
-      chroma_base <= 10'(CHROMA_BASE);
     end else begin
       gap <= issue;
 
@@ -216,20 +229,36 @@ module compositor (
         column <= column + 2'd1;
       end
 
-      if (issue_words && (group == 4'd11) && (column == 2'd3)) begin
-        if (tile_line == 6'(LUMA_ROWS - 1)) begin
-          tile_line <= '0;
-          luma_base <= '0;
-          chroma_base <= 10'(CHROMA_BASE);
-          tile_row <= (tile_row == 2'd2) ? 2'd0 : tile_row + 2'd1;
-          start_pending <= (tile_row == 2'd2);
-        end else begin
-          tile_line <= tile_line + 6'd1;
-          luma_base <= luma_base + 10'd12;
-          if (tile_line[0]) begin
-            chroma_base <= chroma_base + 10'd12;
-          end
-        end
+      if (line_step && (tile_line == 6'(LUMA_ROWS - 1))) begin
+        start_pending <= (tile_row == 2'd2);
+      end
+    end
+  end
+
+  // Advance the tile line and its word bases
+  clk_gate u_line_gate (
+    .clk       (clk),
+    .enable    (line_step),
+    .scan_en   (scan_en),
+    .gated_clk (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_line <= '0;
+      tile_row <= '0;
+      luma_base <= '0;
+      chroma_base <= 10'(CHROMA_BASE);
+    end else if (tile_line == 6'(LUMA_ROWS - 1)) begin
+      tile_line <= '0;
+      luma_base <= '0;
+      chroma_base <= 10'(CHROMA_BASE);
+      tile_row <= (tile_row == 2'd2) ? 2'd0 : tile_row + 2'd1;
+    end else begin
+      tile_line <= tile_line + 6'd1;
+      luma_base <= luma_base + 10'd12;
+      if (tile_line[0]) begin
+        chroma_base <= chroma_base + 10'd12;
       end
     end
   end
@@ -244,7 +273,14 @@ module compositor (
   end
 
   // Take the frame's settings and switch waiting tiles at frame start
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (start_pending),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_shadow <= '0;
       width_next <= '0;
@@ -255,7 +291,7 @@ module compositor (
       alarm_alpha_next <= '0;
       shown_buffer <= '0;
       tile_valid <= '0;
-    end else if (start_pending) begin
+    end else begin
       tile_shadow <= tile_cfg;
       width_next <= border_width;
       bg_next <= bg_color;
@@ -273,17 +309,31 @@ module compositor (
   end
 
   // Launch the bank read
+  assign request = issue && slot_read;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rq_valid <= 1'b0;
+    end else begin
+      rq_valid <= request;
+    end
+  end
+
+  // Register the read's bank and address
+  clk_gate u_request_gate (
+    .clk       (clk),
+    .enable    (request),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rq_bank <= '0;
       rq_addr <= '0;
     end else begin
-      rq_valid <= issue && slot_read;
-      if (issue && slot_read) begin
-        rq_bank <= slot_flow;
-        rq_addr <= {slot_buffer, slot_word};
-      end
+      rq_bank <= slot_flow;
+      rq_addr <= {slot_buffer, slot_word};
     end
   end
 
@@ -341,27 +391,49 @@ module compositor (
     end
   end
 
-  assign group_start = tag[4].valid && tag[4].chroma;
-
   // Hold the luma word until its chroma word returns
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign luma_return = tag[4].valid && !tag[4].chroma && tag[4].read;
+
+  clk_gate u_luma_gate (
+    .clk       (clk),
+    .enable    (luma_return),
+    .scan_en   (scan_en),
+    .gated_clk (luma_clk)
+  );
+
+  always_ff @(posedge luma_clk or negedge rst_n) begin
     if (!rst_n) begin
       luma_hold <= '0;
-    end else if (tag[4].valid && !tag[4].chroma && tag[4].read) begin
+    end else begin
       luma_hold <= returned;
     end
   end
 
   // Split the luma and chroma words into four pixel pairs
+  assign group_start = tag[4].valid && tag[4].chroma;
+  assign group_busy = group_start || (group_left != 2'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= group_busy;
+    end
+  end
+
+  // Send the first pair and shift the others out one a cycle
+  clk_gate u_group_gate (
+    .clk       (clk),
+    .enable    (group_busy),
+    .scan_en   (scan_en),
+    .gated_clk (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_data <= '0;
       group_border <= '0;
       group_left <= '0;
-      group_background <= 1'b0;
-      group_alarm <= 1'b0;
-      group_eol <= 1'b0;
-      word_valid <= 1'b0;
       word_data <= '0;
       word_background <= 1'b0;
       word_alarm <= 1'b0;
@@ -369,50 +441,72 @@ module compositor (
       word_sof <= 1'b0;
       word_eol <= 1'b0;
     end else if (group_start) begin
-      for (int m = 1; m < 4; m++) begin
-        group_data[m-1] <= pair_word(luma_hold, returned, m);
-      end
+      group_data[0] <= pair_word(luma_hold, returned, 1);
+      group_data[1] <= pair_word(luma_hold, returned, 2);
       group_border <= tag[4].border[7:2];
       group_left <= 2'd3;
-      group_background <= !tag[4].read;
-      group_alarm <= tag[4].alarm;
-      group_eol <= tag[4].eol;
-      word_valid <= 1'b1;
       word_data <= pair_word(luma_hold, returned, 0);
       word_background <= !tag[4].read;
       word_alarm <= tag[4].alarm;
       word_border <= tag[4].border[1:0];
       word_sof <= tag[4].sof;
       word_eol <= 1'b0;
-    end else if (group_left != 2'd0) begin
+    end else begin
       group_data[0] <= group_data[1];
-      group_data[1] <= group_data[2];
+      group_data[1] <= group_last;
       group_border <= {2'b00, group_border[5:2]};
       group_left <= group_left - 2'd1;
-      word_valid <= 1'b1;
       word_data <= group_data[0];
       word_background <= group_background;
       word_alarm <= group_alarm;
       word_border <= group_border[1:0];
       word_sof <= 1'b0;
       word_eol <= group_eol && (group_left == 2'd1);
+    end
+  end
+
+  // Keep the last pair and the group's flags
+  clk_gate u_group_start_gate (
+    .clk       (clk),
+    .enable    (group_start),
+    .scan_en   (scan_en),
+    .gated_clk (group_start_clk)
+  );
+
+  always_ff @(posedge group_start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_last <= '0;
+      group_background <= 1'b0;
+      group_alarm <= 1'b0;
+      group_eol <= 1'b0;
     end else begin
-      word_valid <= 1'b0;
+      group_last <= pair_word(luma_hold, returned, 3);
+      group_background <= !tag[4].read;
+      group_alarm <= tag[4].alarm;
+      group_eol <= tag[4].eol;
     end
   end
 
   // Apply the frame's colours when its first word enters the select stage
   assign alarm_amount = (alarm_alpha_next > 5'd16) ? 5'd16 : alarm_alpha_next;
   assign border_amount = (border_alpha_next > 5'd16) ? 5'd16 : border_alpha_next;
+  assign colour_start = group_start && tag[4].sof;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_colour_gate (
+    .clk       (clk),
+    .enable    (colour_start),
+    .scan_en   (scan_en),
+    .gated_clk (colour_clk)
+  );
+
+  always_ff @(posedge colour_clk or negedge rst_n) begin
     if (!rst_n) begin
       bg_active <= '0;
       alarm_scale <= '0;
       alarm_offset <= '0;
       border_scale <= '0;
       border_offset <= '0;
-    end else if (group_start && tag[4].sof) begin
+    end else begin
       bg_active <= bg_next;
       alarm_scale <= 5'd16 - alarm_amount;
       border_scale <= 5'd16 - border_amount;
@@ -451,41 +545,50 @@ module compositor (
     end
   end
 
-  // Pass words straight to the output register unless the skid buffer holds some
+  // Pass words straight to the output register unless the skid buffer holds some.
+  // The output and entry gates are enabled from the out_ready port, which the
+  // output link budgets at 45% of the cycle outside the block, so keep their
+  // enable logic shallow.
   assign load_out = !out_valid || out_ready;
+  assign output_load = load_out && ((skid_count != 4'd0) || blend_valid);
   assign skid_pop = load_out && (skid_count != 4'd0);
   assign skid_push = blend_valid && !(load_out && (skid_count == 4'd0));
 
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       out_valid <= 1'b0;
+    end else if (load_out) begin
+      out_valid <= (skid_count != 4'd0) || blend_valid;
+    end
+  end
+
+  // Load the output word
+  clk_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_load),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       out_data <= '0;
       out_sof <= 1'b0;
       out_eol <= 1'b0;
-    end else if (load_out) begin
-      if (skid_count != 4'd0) begin
-        out_valid <= 1'b1;
-        {out_sof, out_eol, out_data} <= skid[skid_head];
-      end else if (blend_valid) begin
-        out_valid <= 1'b1;
-        {out_sof, out_eol, out_data} <= blend_word;
-      end else begin
-        out_valid <= 1'b0;
-      end
+    end else if (skid_count != 4'd0) begin
+      {out_sof, out_eol, out_data} <= skid[skid_head];
+    end else begin
+      {out_sof, out_eol, out_data} <= blend_word;
     end
   end
 
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        skid[i] <= '0;
-      end
       skid_head <= '0;
       skid_tail <= '0;
       skid_count <= '0;
     end else begin
       if (skid_push) begin
-        skid[skid_tail] <= blend_word;
         skid_tail <= (skid_tail == 4'(SKID_DEPTH - 1)) ? 4'd0 : skid_tail + 4'd1;
       end
 
@@ -495,6 +598,29 @@ module compositor (
 
       skid_count <= skid_count + 4'(skid_push) - 4'(skid_pop);
     end
+  end
+
+  // Write a pushed word into its entry
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
+    logic      entry_clk;
+    out_word_t entry;
+
+    clk_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (skid_push && (skid_tail == 4'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge link_rst_n) begin
+      if (!link_rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= blend_word;
+      end
+    end
+
+    assign skid[i] = entry;
   end
 
   // Check read spacing, group overlap and the skid buffer

@@ -31,6 +31,8 @@ module reg_bank_east (
   logic        write;
   logic [31:0] read_data;
   logic        settings_clk;
+  logic        answer;
+  logic        answer_clk;
 
   // Register the bus on arrival
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,7 +72,7 @@ module reg_bank_east (
       border_width <= 3'd2;
       border_alpha <= 5'd16;
       alarm_alpha <= 5'd8;
-    end else if (write) begin
+    end else begin
       for (int p = 0; p < FLOWS; p++) begin
         if (bus_addr == 10'(64 + p)) begin
           tile_cfg[p] <= bus_wdata[5:0];
@@ -123,15 +125,29 @@ module reg_bank_east (
   end
 
   // Answer every owned request once
+  assign answer = bus_valid && owned;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_ack <= 1'b0;
+    end else begin
+      rb_ack <= answer;
+    end
+  end
+
+  // Return the read data, or 0 after a write
+  clk_gate u_answer_gate (
+    .clk       (clk),
+    .enable    (answer),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rb_rdata <= '0;
     end else begin
-      rb_ack <= bus_valid && owned;
-      if (bus_valid && owned) begin
-        rb_rdata <= bus_we ? 32'd0 : read_data;
-      end
+      rb_rdata <= bus_we ? 32'd0 : read_data;
     end
   end
 

@@ -43,6 +43,8 @@ module reg_bank_west #(parameter int LUMA_TAPS = 6) (
   logic [4:0]  status_clear;
   logic [31:0] read_data;
   logic        settings_clk;
+  logic        answer;
+  logic        answer_clk;
 
   // Register the bus on arrival
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,7 +109,7 @@ module reg_bank_west #(parameter int LUMA_TAPS = 6) (
         chroma_coef[ph][1] <= 10'(256 - 32 * ph);
         chroma_coef[ph][2] <= 10'(32 * ph);
       end
-    end else if (write) begin
+    end else begin
       if (bus_addr == 10'h002) begin
         line_beats <= bus_wdata[8:0];
       end
@@ -187,15 +189,29 @@ module reg_bank_west #(parameter int LUMA_TAPS = 6) (
   end
 
   // Answer every owned request once
+  assign answer = bus_valid && owned;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_ack <= 1'b0;
+    end else begin
+      rb_ack <= answer;
+    end
+  end
+
+  // Return the read data, or 0 after a write
+  clk_gate u_answer_gate (
+    .clk       (clk),
+    .enable    (answer),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rb_rdata <= '0;
     end else begin
-      rb_ack <= bus_valid && owned;
-      if (bus_valid && owned) begin
-        rb_rdata <= bus_we ? 32'd0 : read_data;
-      end
+      rb_rdata <= bus_we ? 32'd0 : read_data;
     end
   end
 
