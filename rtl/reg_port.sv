@@ -56,6 +56,10 @@ module reg_port (
   port_state_t port_state;
   logic        take;
   logic        grant;
+  logic        deliver;
+  logic        rdata_enable;
+  logic        rdata_clk;
+  logic        request_clk;
 
   link_state_t link_state;
   logic [1:0]  flush_count;
@@ -73,6 +77,11 @@ module reg_port (
   logic        core_ack;
   logic        core_tag;
   logic [31:0] core_rdata;
+  logic        serve;
+  logic        bus_enable;
+  logic        bus_clk;
+  logic        answer;
+  logic        return_clk;
 
   // Synchronize the register-domain reset
   reset_sync u_port_reset (
@@ -135,22 +144,42 @@ module reg_port (
   end
 
   // Take the read data with the acknowledge and keep it while reg_ack is high
-  always_ff @(posedge clk_reg or negedge port_rst_n) begin
+  assign deliver = (port_state == PORT_WAIT) && (link_state == LINK_REQUEST) && ack_seen && port_open;
+
+  // Clock the read data also during reset. A simulation whose reset is low
+  // from time zero then still clears it.
+  assign rdata_enable = deliver || !port_rst_n;
+
+  clk_gate u_rdata_gate (
+    .clk       (clk_reg),
+    .enable    (rdata_enable),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       reg_rdata <= '0;
-    end else if ((port_state == PORT_WAIT) && (link_state == LINK_REQUEST) && ack_seen && port_open) begin
+    end else begin
       reg_rdata <= core_rdata;
     end
   end
 
   // Request register. It has no reset, so that neither reset can change the
-  // address or data while the core samples them.
-  always_ff @(posedge clk_reg) begin
-    if (take) begin
-      request_we <= reg_we;
-      request_addr <= reg_addr;
-      request_wdata <= reg_wdata;
-    end
+  // address or data while the core samples them. Its gate enable takes
+  // reg_req straight from the port, which the half-period input budget of
+  // clk_reg leaves time for.
+  clk_gate u_request_gate (
+    .clk       (clk_reg),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_we <= reg_we;
+    request_addr <= reg_addr;
+    request_wdata <= reg_wdata;
   end
 
   // Bring the core acknowledge back
@@ -246,9 +275,6 @@ module reg_port (
       core_state <= CORE_IDLE;
       core_ack <= 1'b0;
       rb_req <= 1'b0;
-      rb_we <= 1'b0;
-      rb_addr <= '0;
-      rb_wdata <= '0;
     end else begin
       rb_req <= 1'b0;
 
@@ -256,9 +282,6 @@ module reg_port (
         CORE_IDLE: begin
           if (request_seen) begin
             rb_req <= 1'b1;
-            rb_we <= request_we;
-            rb_addr <= request_addr;
-            rb_wdata <= request_wdata;
             core_state <= CORE_ACCESS;
           end
         end
@@ -284,16 +307,53 @@ module reg_port (
     end
   end
 
+  // Put the request on the bus when it is seen
+  assign serve = (core_state == CORE_IDLE) && request_seen;
+
+  // Clock the bus request also during reset, as for the read data
+  assign bus_enable = serve || !rst_n;
+
+  clk_gate u_bus_gate (
+    .clk       (clk_core),
+    .enable    (bus_enable),
+    .scan_en   (scan_en),
+    .gated_clk (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_we <= 1'b0;
+      rb_addr <= '0;
+      rb_wdata <= '0;
+    end else begin
+      rb_we <= request_we;
+      rb_addr <= request_addr;
+      rb_wdata <= request_wdata;
+    end
+  end
+
   // Return tag and read data. They have no reset, so that a core reset
   // cannot change them while clk_reg takes them behind the acknowledge.
+  // Keep the tag on the free clock, because the bus gate also runs during
+  // a core reset and would load it there.
   always_ff @(posedge clk_core) begin
-    if ((core_state == CORE_IDLE) && request_seen) begin
+    if (serve) begin
       core_tag <= request_tag;
     end
+  end
 
-    if ((core_state == CORE_ACCESS) && (rb_west_ack || rb_east_ack)) begin
-      core_rdata <= rb_west_ack ? rb_west_rdata : rb_east_rdata;
-    end
+  // Take the read data from the bank that answers
+  assign answer = (core_state == CORE_ACCESS) && (rb_west_ack || rb_east_ack);
+
+  clk_gate u_return_gate (
+    .clk       (clk_core),
+    .enable    (answer),
+    .scan_en   (scan_en),
+    .gated_clk (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    core_rdata <= rb_west_ack ? rb_west_rdata : rb_east_rdata;
   end
 
   // Check that exactly one bank answers, and only to a pending access
