@@ -111,6 +111,40 @@ proc serpentine {flops strip} {
   set ordered
 }
 
+# The gate whose clock a flop takes, or the free clock. Neighbours behind
+# different gates see the skew between their trees on the short scan link,
+# which then needs hold buffers.
+proc clock_leaf {inst} {
+  set driver [output_driver [[$inst findITerm CLK] getNet]]
+  if {$driver ne "NULL" && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return free
+}
+
+# Walk the flops of one clock leaf after another, each leaf in its own
+# strips, the leaves in the order of their middles along x.
+proc leaf_serpentine {flops strip} {
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [clock_leaf $inst] $inst
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set sum 0.0
+    foreach inst $members {
+      set sum [expr {$sum + [lindex [location $inst] 0]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach entry [lsort -index 0 -real $keyed] {
+    lappend ordered {*}[serpentine [lindex $entry 1] $strip]
+  }
+  puts "scan: [llength $flops] flops in [dict size $leaves] clock leaves"
+  set ordered
+}
+
 # split clk_core into equal spans along x, and give clk_reg a chain of its own
 set core_flops {}
 foreach inst [dict get $domains clk_core] {
@@ -126,9 +160,9 @@ for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
   foreach entry [lrange $core_flops $first $last] {
     lappend members [lindex $entry 1]
   }
-  dict set chains $chain [serpentine $members $scan_strip]
+  dict set chains $chain [leaf_serpentine $members $scan_strip]
 }
-dict set chains $scan_chain_reg [serpentine [dict get $domains clk_reg] $scan_strip]
+dict set chains $scan_chain_reg [leaf_serpentine [dict get $domains clk_reg] $scan_strip]
 
 proc q_net {inst index} {
   set iterm [$inst findITerm Q]
