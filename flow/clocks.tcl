@@ -396,7 +396,7 @@ proc advance_cost {registers clocks} {
   set fast [expr {[mean_latency $registers fast] - [mean_latency $clocks fast]}]
   lassign $::sram_advance_window low high
   set margin $::sram_advance_margin
-  set short [expr {max(0, $low + $margin - $slow, $::sram_advance_fast + $margin / 2 - $fast)}]
+  set short [expr {max(0, $low + $margin - $slow, $::sram_advance_fast + $margin - $fast)}]
   set over [expr {max(0, $slow - $high + $margin)}]
   list [expr {abs($slow - $::sram_advance) + 10 * ($short + $over)}] [expr {$over - $short}]
 }

@@ -72,9 +72,9 @@ set trunk_segment 450.0
 set cluster_size 8
 set clock_fanout 8
 set sram_output_reach 100.0
-# The SRAMs' advance at the fast corner is about 0.43 of that at the slow
+# The SRAMs' advance at the fast corner is 0.42 to 0.44 of that at the slow
 # one, so the aim sits high in the slow window to keep the fast floor.
-set sram_advance 0.965
+set sram_advance 0.972
 set sram_advance_window {0.90 1.00}
 set sram_advance_fast 0.40
 set sram_advance_margin 0.02
