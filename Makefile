@@ -46,7 +46,7 @@ GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(TILE_MASTER).g
 content_key = $(shell (cat $(1) && echo '$(2)') | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call content_key,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/unit_cells.py,$(RTL_FILES) $(SDC_FILE) $(LIB_FILES))
 FLOOR_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/pins.tcl reference/release-1.0/floorplan.def flow/scan_insert.tcl flow/pdn.tcl,$(SYNTH_KEY) $(LEF_FILES))
-PLACE_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl,$(FLOOR_KEY))
+PLACE_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl tools/tools.mk,$(FLOOR_KEY))
 EQ_KEY := $(call content_key,flow/eq_netlist.tcl $(EQ_JOB),$(PLACE_KEY))
 CTS_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/clocks.tcl flow/cts.tcl tools/tools.mk,$(PLACE_KEY) $(FAST_LIB_FILES))
 GROUTE_KEY := $(call content_key,flow/settings.tcl flow/setup.tcl flow/clocks.tcl flow/groute.tcl flow/congestion.tcl tools/tools.mk,$(CTS_KEY))
@@ -473,6 +473,27 @@ cell-census:
 	  grep -E "^census:" $(CENSUS_REPORT:.txt=.log); \
 	  test -f $(CENSUS_REPORT) && sed -n -e '/^Instances by kind/,/^(cells/p' -e '/^Registers by unit/,/^registers whose/p' $(CENSUS_REPORT); \
 	  test $$status -eq 0
+
+# Design repair buffers of the placed and globally routed layouts by the
+# class of net that they carry and the limits that each class repairs, with
+# the tie cells and the repeaters on constants. It fails when a database is
+# missing or the classes miss a buffer.
+REPAIR_CENSUS_DBS ?= $(BUILD)/3_place.odb $(BUILD)/5_groute.odb
+
+.PHONY: repair-census
+
+repair-census:
+	@mkdir -p $(BUILD)/reports
+	@for db in $(REPAIR_CENSUS_DBS); do \
+	  report=$(BUILD)/reports/repair_census_$$(basename $$db .odb).txt; log=$${report%.txt}.log; \
+	  test -f $$db || { echo "repair-census: no database at $$db"; exit 1; }; \
+	  rm -f $$report; echo "repair-census: $$db, log $$log"; \
+	  $(FLOW_ENV) FLOW_CENSUS_DB=$$db FLOW_CENSUS_REPORT=$$report \
+	    $(call PNR_RUN,flow/repair_census.tcl,$$log) > /dev/null 2>&1; status=$$?; \
+	  grep -E "^repairs:" $$log; \
+	  test -f $$report && sed -n '/^Buffers by class/,/^total/p' $$report; \
+	  test $$status -eq 0 && grep -q "^repairs: pass" $$log || exit 1; \
+	done
 
 # Worst path of each group in both revisions' sign-off runs, and the full
 # report of each on the sign-off parasitics, one corner loaded at a time

@@ -138,6 +138,7 @@ set rules {
   clock_trunk   "repeater named clk_core_root, _trunk, _tap, _pad or _sram* (the flow's own trunk, taps, pads and SRAM branches) on that network"
   setup         "repeater or logic named split* or clone* (repair_timing -setup)"
   design_repair "repeater named rebuffer*, load_slew*, max_cap*, fanout*, wire* (repair_design, also inside timing-driven global_placement)"
+  fanout_tree   "repeater named fanout_tree_* (the flow's own trees of scan_en and the resets)"
   hold          "repeater named hold* (repair_timing -hold)"
   port          "repeater named input* or output* (buffer_ports) that reaches its port over repeaters alone"
   scan_out      "repeater named scan_out_buffer_* (scan stitch)"
@@ -171,6 +172,8 @@ foreach inst [$block getInsts] {
     set kind [expr {$synthesized ? "logic" : "unclassified"}]
   } elseif {[regexp {^(rebuffer|load_slew|max_cap|fanout|wire)\d+$} $name]} {
     set kind design_repair
+  } elseif {[regexp {^fanout_tree_\d+$} $name]} {
+    set kind fanout_tree
   } elseif {[regexp {^hold\d+$} $name]} {
     set kind hold
   } elseif {[regexp {^input\d+$} $name]} {

@@ -28,7 +28,7 @@ puts "antennas: $violations nets over the antenna ratio after repair"
 # routes and sign-off's own extraction took 0.02 to 0.08 ns of it.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 set before [instance_names]
 repair_timing -hold -hold_margin $routed_hold_margin
@@ -147,6 +147,35 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -sce
 report_checks -path_delay min -group_path_count 5 -scene fast > $report_dir/5_groute_hold.txt
 write_path_table $report_dir/5_groute_worst.tsv 300
 report_wire_length -summary -global_route > $report_dir/5_groute_wire_length.txt
+
+# Count the pins over a slew, capacitance or fanout limit at the slow corner.
+# The tile SRAM's outputs are counted apart, because their Liberty limit of
+# 6.4e-14 pF can't be met by any load.
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scene slow > $report_dir/5_groute_limits.txt
+set limits [open $report_dir/5_groute_limits.txt]
+set over [dict create slew 0 capacitance 0 fanout 0 sram_outputs 0]
+set check ""
+while {[gets $limits line] >= 0} {
+  if {[regexp {^max (slew|capacitance|fanout)} $line -> check]} {
+    continue
+  }
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+    if {$check eq ""} {
+      error "limits: a violation outside any section of $report_dir/5_groute_limits.txt"
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+    if {$check eq "capacitance" && $inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      dict incr over sram_outputs
+    } else {
+      dict incr over $check
+    }
+  }
+}
+close $limits
+puts [format "limits: %d slew, %d capacitance and %d fanout violations, %d SRAM outputs over their capacitance limit" \
+  {*}[dict values $over]]
+puts [format "limits: worst slew slack %.1f%% of its limit, worst fanout slack %.1f%%" \
+  [expr {100 * [sta::max_slew_check_slack_limit]}] [expr {100 * [sta::max_fanout_check_slack_limit]}]]
 
 write_db $build_dir/5_groute.odb
 write_def $build_dir/5_groute.def
