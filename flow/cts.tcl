@@ -369,7 +369,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
+# Repair setup only where a path fails. On paths that met, the repair's
+# last sizing pass still added about 1,200 buffers.
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup
+}
 
 set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin

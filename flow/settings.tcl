@@ -61,6 +61,9 @@ set ocv_early 0.95
 set ocv_late 1.05
 set raised_period 11.111
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set fanout_limit 8
+set tie_span 45.0
+set tree_buffer sg13g2_buf_2
 
 # clock tree
 set trunk_buffer sg13g2_buf_16
@@ -87,6 +90,10 @@ set trunk_layers Metal4-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-set limit_margin 15
+# Sign-off extracts the slow corner with 1.12 times the rule's capacitance,
+# and two return wires of the first gated layout read 307 fF against 300 at
+# a capacitance margin of 15%, so capacitance keeps a wider margin than slew.
+set slew_margin 15
+set cap_margin 25
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules rcx_patterns.rules
