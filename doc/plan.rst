@@ -464,11 +464,12 @@ a gate in every unit. A register counts as gated when a gate clocks it, whether 
 Inside ``u_hfilter``, 682 registers also keep a hold multiplexer behind the
 unit's gate.
 
-The same census finds cells that serve little. One tie cell holds each of
-the 2,202 SRAM BIST pins, because design repair splits the ties, 73
-repair buffers carry a tie's constant to 91 pins, 1,539 repair repeaters feed
-exactly one other repair repeater (974 of them inverter pairs), and 6 of the 7
-scan output buffers drive a port buffer directly.
+The same census found cells that serve little in release 1.0's layout. One
+tie cell held each of the 2,202 SRAM BIST pins, because design repair split
+the ties, 73 repair buffers carried a tie's constant to 91 pins, and 1,539
+repair repeaters fed exactly one other repair repeater (974 of them inverter
+pairs). Section Memories gives the tie grouping that replaces them, and
+section Floorplan the placement that no longer keeps its own buffers.
 
 Memories
 --------
@@ -503,6 +504,23 @@ the clock edge that samples the address. Every ``*_DLY`` pin is tied to 1, as
 the kit's datasheet requires, and every bit-mask input is tied high, so that
 only address, data and control pins need hold repair. The BIST inputs are tied
 inactive.
+
+Each tie cell holds up to 8 constant pins of one SRAM, all within 45 um of
+the first along the pin edge. A tie cell has no timing arc, so no slew limit
+applies to its net. Its capacitance limit is the library default of 0.3 pF,
+and eight SRAM inputs of about 4 fF each leave room for over a millimetre of
+wire, so the fanout limit of 8 binds. The span is four bit slices of the tile
+SRAM (4 x 11.24 um). Each slice has two pins held low (``A_BIST_DIN``,
+``A_BIST_BM``) and one held high (``A_BM``), so a low tie takes the 8 BIST
+pins of four slices over 39.3 um, and a high tie up to five mask pins over
+45 um. The 16 BIST address and control pins in the middle of the edge fill
+two low ties. On the accumulator SRAM, whose slice is 17.68 um wide, low ties
+take 8 pins within 30 um and high ties 4 to 6 mask and delay pins. Each tie
+stands in the first row in front of its pins, so its net is one stub per pin
+plus at most 45 um along the row. The register and gate pins held constant
+share ties by the same rule. This gives 32 ties per tile SRAM and 36 per
+accumulator SRAM. The tie nets are marked so that no repair splits them or
+puts a repeater on them.
 
 The tile SRAM's clock-to-output is 9.0 ns at the slow corner (9.45 ns with 5%
 OCV). At 90 MHz (11.111 ns) this leaves about 1.1 ns for the wire to the
@@ -764,13 +782,20 @@ datapath and ``u_reg_bank_west`` go in the west zone, ``u_compositor``,
 ``u_reg_port`` and ``u_reg_bank_east`` in the east zone, and each bank slice
 in the half of the channel in front of its bank's pins. Without the fences the
 placer packed every unit into the channel. The fences are released before the
-timing-driven placement, because held fences shut repair buffers out.
+timing-driven placement, because held fences shut repair buffers out. That
+placement keeps none of its own timing buffers, which the repair after it
+would only build over, and ``scan_en`` and both resets get a fanout tree by
+place, a ``sg13g2_buf_2`` for each group of 8 loads at every level, before
+repair adds repeaters where a long wire of the tree needs one.
 
 Pins
 ~~~~
 
 All pins are on Metal2 or Metal4, each bus in bit order, and none is on a
-short edge.
+short edge. Since release 1.0 the chip's view of the block is fixed: the
+floorplan places every signal pin where release 1.0's routed layout has it,
+from ``reference/release-1.0/floorplan.def``, and the checks compare each
+placed, routed and ECO layout and the pin order files with that release.
 
 .. list-table::
    :header-rows: 1
