@@ -656,14 +656,19 @@ assertion, and flops behind clock gates need that edge.
 
 Known weaknesses of the testbench:
 
-- Three of the thirty mutants of the sign-off draw survive, in the
+- Four of the thirty mutants of the sign-off draw survive. Three are in the
   accumulator's same-address bypass and the registers that feed it
   (``chroma_word_3`` without its reset, bit 0 of ``flow_3`` stuck at 0 in
   ``match``, bit 5 of ``x_4`` inverted). The bypass check confirms in every
   bench run that legal traffic never selects the bypass (see Memories).
   Eight runs on copies of the RTL with either of the two ``match`` mutants
   found no read that took the bypass, because their false matches never
-  meet a read either.
+  meet a read either. The fourth is in the line input's per-flow state,
+  which the clock gates moved into a generate block: ``held_buffer`` of
+  flow 10 without its reset. A flow's first frame update after a reset is
+  always a new frame, which takes the buffer from the shown buffer, so that
+  reset value never reaches an output. ``tb/pending`` lists it, since the
+  testbench is locked for release 1.1.
 - No bench run takes the register link's branch for an acknowledge seen
   while it flushes after a core reset, or its stale-tag branch
   (``LINK_CHECK`` to ``LINK_STALE``), because in a zero-delay simulation the

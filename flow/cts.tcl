@@ -249,7 +249,7 @@ foreach region $regions {
 dict for {sram line} $sram_lines {
   lassign $line region name first clocks
   set registers [lindex [dict get $neighbours $sram] 1]
-  set earliest [expr {[mean_latency $clocks slow] + $sram_advance}]
+  set earliest [expr {[mean_latency $clocks slow] + $sram_advance + $sram_advance_margin}]
   set aim [expr {max($aim, $earliest + [region_latency $region] - [mean_latency $registers slow])}]
 }
 puts [format "clocks: taps balanced to %.3f ns at the slow corner" $aim]
@@ -280,13 +280,14 @@ puts [format "clocks: %d pad buffers, %.3f ns each at the slow corner" $pad_coun
 
 # Step each SRAM branch towards its aim, the advance before the registers of
 # its unit, then size the first and last buffers of the branch for the last
-# part of a step.
-foreach pass {1 2} {
+# part of a step. Later passes take again the SRAMs that legalizing the last
+# pass moved out of their window.
+foreach pass {1 2 3} {
   dict for {sram line} $sram_lines {
     lassign $line region name first clocks
     set registers [lindex [dict get $neighbours $sram] 1]
     lassign [advance_cost $registers $clocks] cost outside
-    if {$pass == 2 && $outside == 0 && $cost < $sram_advance_margin} {
+    if {$pass > 1 && $outside == 0 && $cost < $sram_advance_margin} {
       continue
     }
     set last 0
