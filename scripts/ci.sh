@@ -43,6 +43,10 @@ step signoff-function signoff_step "$out/signoff-function" signoff/azores_mv.tom
   --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
 step bench-bypass make bench-bypass
 step bench-bypass-selftest make bench-bypass-selftest
+step bench-link make bench-link
+step bench-link-selftest make bench-link-selftest
+step trace-compare make trace-compare
+step trace-compare-selftest make trace-compare-selftest
 step flow make ci-flow
 step floorplan-selftest make check-floorplan-selftest
 step frozen-floorplan-selftest make check-frozen-floorplan-selftest
