@@ -214,17 +214,31 @@ dict for {chain members} $chains {
   }
 
   set out_port [$block findBTerm "scan_out\[$chain\]"]
+  # Remove what held the port low before the stitch: synthesis drives each
+  # scan output from a tie through a buffer, which would drive nothing now.
   set tied [$out_port getNet]
   if {$tied ne "NULL"} {
     $out_port disconnect
+  }
+  while {$tied ne "NULL"} {
     set driver [output_driver $tied]
     set unread [expr {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1}]
-    if {$unread && $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $tied
-    } elseif {$unread && $driver eq "NULL"} {
-      odb::dbNet_destroy $tied
+    if {!$unread} {
+      break
     }
+    set next NULL
+    if {$driver ne "NULL"} {
+      set source [$driver getInst]
+      set master [[$source getMaster] getName]
+      if {[regexp {^sg13g2_buf_} $master]} {
+        set next [[$source findITerm A] getNet]
+      } elseif {![string match sg13g2_tie* $master]} {
+        break
+      }
+      odb::dbInst_destroy $source
+    }
+    odb::dbNet_destroy $tied
+    set tied $next
   }
   set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
   $out_port connect $out_net
