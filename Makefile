@@ -410,6 +410,10 @@ xcheck-selftest:
 SIGNOFF_OUT := build/signoff/azores_mv
 SIGNOFF_R90_OUT := build/signoff/azores_mv_r90
 
+# make signoff SIGNOFF_OPTIONS=--release applies the release bars at both
+# levels in the same run.
+SIGNOFF_OPTIONS ?=
+
 .PHONY: signoff signoff-base signoff-r90 signoff-own check-sram-advance check-sram-advance-selftest
 
 signoff: signoff-base signoff-r90 handoff
@@ -423,14 +427,14 @@ signoff: signoff-base signoff-r90 handoff
 signoff-base: gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@echo "signoff: whole run of the base revision, log $(SIGNOFF_OUT).log"
-	@signoff run signoff/azores_mv.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	@signoff run signoff/azores_mv.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" $(SIGNOFF_OUT).log; \
 	  echo "signoff: exit $$status"
 
 signoff-r90: eco eco-equiv
 	@mkdir -p $(dir $(SIGNOFF_R90_OUT))
 	@echo "signoff: whole run of the raised revision, log $(SIGNOFF_R90_OUT).log"
-	@signoff run signoff/azores_mv_r90.toml --out $(SIGNOFF_R90_OUT) > $(SIGNOFF_R90_OUT).log 2>&1; \
+	@signoff run signoff/azores_mv_r90.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_R90_OUT) > $(SIGNOFF_R90_OUT).log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" $(SIGNOFF_R90_OUT).log; \
 	  echo "signoff: exit $$status"
 
