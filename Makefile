@@ -282,8 +282,8 @@ define pins_selftest
 endef
 
 # sed address of one pin's statement in the PINS section
-PINS_IN_DEF = /^PINS /,/^END PINS/{/^    - $(1) /,/PLACED/
-PINS_PLACE := PLACED \( -?[0-9]+ -?[0-9]+ \)
+PINS_IN_DEF = /^PINS /,/^END PINS/{/^    - $(1) /,/(PLACED|FIXED) /
+PINS_PLACE := (PLACED|FIXED) \( -?[0-9]+ -?[0-9]+ \)
 
 handoff-pins-selftest:
 	@test -f $(BUILD)/6_final.def -a -f $(ECO_DIR)/6_final.def || { echo "selftest: a routed DEF is missing"; exit 1; }
@@ -293,17 +293,17 @@ handoff-pins-selftest:
 	@sed -E '$(call PINS_IN_DEF,in_data\[5\])s/$(PINS_PLACE)/PLACED ( 100 920000 )/}' \
 	  $(ECO_DIR)/6_final.def > $(PINS_SELFTEST_DIR)/west.def
 	$(call pins_selftest,west,'in_data[5] at (0.100, 920.000) is on the west edge')
-	@third=$$(sed -nE '$(call PINS_IN_DEF,in_data\[3\])s/.*PLACED \( (-?[0-9]+ -?[0-9]+) \).*/\1/p}' $(ECO_DIR)/6_final.def); \
-	  seventh=$$(sed -nE '$(call PINS_IN_DEF,in_data\[7\])s/.*PLACED \( (-?[0-9]+ -?[0-9]+) \).*/\1/p}' $(ECO_DIR)/6_final.def); \
+	@third=$$(sed -nE '$(call PINS_IN_DEF,in_data\[3\])s/.*(PLACED|FIXED) \( (-?[0-9]+ -?[0-9]+) \).*/\2/p}' $(ECO_DIR)/6_final.def); \
+	  seventh=$$(sed -nE '$(call PINS_IN_DEF,in_data\[7\])s/.*(PLACED|FIXED) \( (-?[0-9]+ -?[0-9]+) \).*/\2/p}' $(ECO_DIR)/6_final.def); \
 	  test -n "$$third" -a -n "$$seventh" || { echo "selftest: in_data[3] or in_data[7] not found"; exit 1; }; \
 	  sed -E "$(call PINS_IN_DEF,in_data\[3\])s/$(PINS_PLACE)/PLACED ( $$seventh )/}; \
 	    $(call PINS_IN_DEF,in_data\[7\])s/$(PINS_PLACE)/PLACED ( $$third )/}" \
 	  $(ECO_DIR)/6_final.def > $(PINS_SELFTEST_DIR)/swap.def
 	$(call pins_selftest,swap,'in_data[3] differs' 'in_data[7] differs')
 	@echo "selftest: the pin order check failed on a pin moved onto the west edge and on two exchanged pins, as it must"
-	@x=$$(sed -nE '$(call PINS_IN_DEF,out_data\[9\])s/.*PLACED \( (-?[0-9]+) (-?[0-9]+) \).*/\1/p}' $(BUILD)/6_final.def); \
+	@x=$$(sed -nE '$(call PINS_IN_DEF,out_data\[9\])s/.*(PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \).*/\2/p}' $(BUILD)/6_final.def); \
 	  test -n "$$x" || { echo "selftest: out_data[9] not found"; exit 1; }; \
-	  sed -E "$(call PINS_IN_DEF,out_data\[9\])s/PLACED \( $$x /PLACED ( $$((x + 480)) /}" \
+	  sed -E "$(call PINS_IN_DEF,out_data\[9\])s/(PLACED|FIXED) \( $$x /\1 ( $$((x + 480)) /}" \
 	  $(BUILD)/6_final.def > $(PINS_SELFTEST_DIR)/moved.def
 	@! cmp -s $(BUILD)/6_final.def $(PINS_SELFTEST_DIR)/moved.def || { echo "selftest: moved.def is not broken"; exit 1; }
 	@$(PIN_ORDER) write $(PIN_ORDER_INPUTS) --def $(PINS_SELFTEST_DIR)/moved.def --out $(PINS_SELFTEST_DIR)/moved \

@@ -64,6 +64,12 @@ comment with the command that wrote the file. Do not edit the files, but write
 them again with ``make handoff``. Because both revisions have the same pins, a
 ``diff`` of their files shows that first line alone.
 
+The pin order of release 1.1 is that of release 1.0. Release 1.0's pin order
+files and its die, macros and pins as a DEF stand in ``reference/release-1.0``,
+the floorplan places every signal pin from that DEF, and ``make handoff``
+fails when either revision's pin order differs from release 1.0's in any
+column. The chip therefore needs no change of wiring to take release 1.1.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82

@@ -471,6 +471,112 @@ repair repeaters fed exactly one other repair repeater (974 of them inverter
 pairs). Section Memories gives the tie grouping that replaces them, and
 section Floorplan the placement that no longer keeps its own buffers.
 
+Clock gating results
+~~~~~~~~~~~~~~~~~~~~
+
+The gated RTL has 137 gates, 44 of them below a unit gate. The table gives
+each unit's figures as ``make cell-census`` counted them on the routed layout
+of release 1.1. The share is that of the registers able to hold that a gate
+clocks. The last column counts registers behind a gate that still keep a
+multiplexer of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - gates
+     - behind a gate
+     - held, no gate
+     - share of held registers gated
+     - behind a gate, with a multiplexer
+   * - ``u_line_input``
+     - 612
+     - 17
+     - 592
+     - 3
+     - 99.5%
+     - 15
+   * - ``u_hfilter``
+     - 867
+     - 14
+     - 867
+     - 0
+     - 100%
+     - 14
+   * - ``u_vaccum``
+     - 644
+     - 1
+     - 644
+     - 0
+     - 100%
+     - 0
+   * - ``u_tile_writer``
+     - 401
+     - 18
+     - 365
+     - 24
+     - 93.8%
+     - 10
+   * - each of the 12 bank slices
+     - 218
+     - 4
+     - 214
+     - 1
+     - 99.5%
+     - 0
+   * - ``u_compositor``
+     - 1,892
+     - 31
+     - 1,715
+     - 23
+     - 98.7%
+     - 43
+   * - ``u_reg_port``
+     - 166
+     - 4
+     - 136
+     - 10
+     - 93.2%
+     - 0
+   * - ``u_reg_bank_west``
+     - 916
+     - 2
+     - 877
+     - 5
+     - 99.4%
+     - 845
+   * - ``u_reg_bank_east``
+     - 226
+     - 2
+     - 189
+     - 0
+     - 100%
+     - 157
+   * - ``u_core_reset``
+     - 5
+     - 0
+     - 0
+     - 0
+     - none to gate
+     - 0
+   * - total
+     - 8,345
+     - 137
+     - 7,953
+     - 77
+     - 99.0%
+     - 1,084
+
+The registers left ungated are the handshake and valid flops that load in
+every cycle, the state machines and levels of the register link, the
+synchronizers and ``reset_sync`` flops, and groups under 8 bits (the per-flow
+``tile_ready`` and ``ready_buffer`` bits of the tile writer, the
+compositor's group and skid pointers). The register banks keep each
+register's own address check behind their settings gate, which opens only
+for a register write, so those 1,002 registers are clocked on writes alone
+and take no gate of their own.
+
 Memories
 --------
 
