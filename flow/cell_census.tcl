@@ -134,7 +134,7 @@ set rules {
   tie           "Liberty output function 0 or 1 (repair_design splits them per pin)"
   register      "sequential sg13g2_*df* master with a CLK pin"
   clock_gate    "sg13g2_lgcp or sg13g2_slgcp master (from the RTL)"
-  clock_tree    "repeater named clkbuf_* (clock_tree_synthesis) that drives a net of the clk_core or clk_reg network"
+  clock_tree    "repeater named clkbuf_* (clock_tree_synthesis) or buf* (the flow's split of a clock net over the fanout limit) that drives a net of the clk_core or clk_reg network"
   clock_trunk   "repeater named clk_core_root, _trunk, _tap, _pad or _sram* (the flow's own trunk, taps, pads and SRAM branches) on that network"
   setup         "repeater or logic named split* or clone* (repair_timing -setup)"
   design_repair "repeater named rebuffer*, load_slew*, max_cap*, fanout*, wire* (repair_design, also inside timing-driven global_placement)"
@@ -158,7 +158,7 @@ foreach inst [$block getInsts] {
   set kind unclassified
   if {$family in {macro fill decap tap antenna tie register clock_gate}} {
     set kind $family
-  } elseif {$family eq "repeater" && [regexp {^clkbuf_} $name]} {
+  } elseif {$family eq "repeater" && [regexp {^(clkbuf_|buf\d+$)} $name]} {
     set kind [expr {$on_clock ? "clock_tree" : "unclassified"}]
   } elseif {$family eq "repeater" && [regexp {^clk_core_(root|trunk|tap|pad|sram)} $name]} {
     set kind [expr {$on_clock ? "clock_trunk" : "unclassified"}]
