@@ -89,7 +89,7 @@ dict for {key loads} $tie_loads {
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $tie setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $tie setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm [dict get $tie_pins $master]] connect $net
     foreach entry $group {
       [lindex $entry 0] connect $net
@@ -164,7 +164,7 @@ foreach net $wide_nets {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] $name]
       $buffer setLocation [expr {int($x)}] [expr {int($y)}]
       $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_net]
       foreach entry $group {
         [lindex $entry 0] disconnect
         [lindex $entry 0] connect $output
