@@ -138,7 +138,9 @@ run that covers it.
        and ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls. A core
        reset only raises again a request that was not yet acknowledged, with
        a new tag, and an acknowledge with the old tag is ignored.
-     - bench run ``+test=core_reset``
+     - bench run ``+test=core_reset``; both guarded branches of the link
+       (an acknowledge during the flush, a stale tag) in ``make bench-link``,
+       whose synchronizer model resolves a cycle late
    * - DR-13
      - ``rst_core_n`` falls between two edges while ``in_valid`` and
        ``in_ready`` are high. The logic behind the port enters reset at once,
