@@ -198,8 +198,9 @@ run that covers it.
        keep a hold multiplexer, so a unit can score 100% while held
        registers still clock on every busy cycle.
      - minor
-     - The census reports held registers that keep a multiplexer behind a
-       gate apart from those gated by their own condition.
+     - The plan's results table gives, from the census's held and ungated
+       counts, the registers that keep a multiplexer behind a gate apart
+       from those gated by their own condition.
      - ``make cell-census``
    * - G-6
      - "Shallow logic", "wide compare" and the units that a unit gate
