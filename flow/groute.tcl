@@ -28,7 +28,7 @@ puts "antennas: $violations nets over the antenna ratio after repair"
 # routes and sign-off's own extraction took 0.02 to 0.08 ns of it.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup
 set before [instance_names]
 repair_timing -hold -hold_margin $routed_hold_margin

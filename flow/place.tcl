@@ -180,7 +180,7 @@ puts "trees: $tree_count buffers on [llength $wide_nets] nets"
 
 # repair and legalize
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 global_connect
 detailed_placement
 check_placement -verbose
