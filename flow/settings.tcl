@@ -90,14 +90,15 @@ set trunk_layers Metal4-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-# Sign-off extracts the slow corner with 1.12 times the rule's capacitance,
-# and two return wires of the first gated layout read 307 fF against 300 at
-# a capacitance margin of 15%. Its slew on the long level wires from the tile
-# writer to the compositor read up to 1.9 times the router's own extraction
-# (3.66 ns against 2.51 on a 3.6 mm wire with one buffer), so long wires are
-# cut at 2 mm and slew keeps a margin of 30%.
+# Sign-off extracts the slow corner with 1.12 times the rule's capacitance
+# and reads the coupling of the long parallel wires in the channel higher
+# than the router does. Its slew on the level wires from the tile writer to
+# the compositor read up to 1.9 times the router's own extraction (3.66 ns
+# against 2.51 on a 3.6 mm wire with one buffer), and a return wire read
+# 340 fF against 300 at a capacitance margin of 25%. Long wires are therefore
+# cut at 2 mm, and the margins are 30% for slew and 40% for capacitance.
 set slew_margin 30
-set cap_margin 25
+set cap_margin 40
 set max_wire_length 2000
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules rcx_patterns.rules
