@@ -974,24 +974,28 @@ are fixed in size and place before timing is repaired with a hold margin of
 output whose first load lies over 100 um from the pin has that load moved in
 front of the pin.
 
-.. list-table:: Routed and extracted (run ``route-03-signoff-electrical``)
+.. list-table:: Routed and extracted (run ``route-07-long-wire-slew``, release 1.1)
    :header-rows: 1
 
    * - figure
      - slow (1.08 V, 125 C)
      - fast (1.32 V, -40 C)
    * - ``clk_core`` register latency
-     - 2.88 to 3.11 ns
-     - 1.27 to 1.39 ns
+     - 2.77 to 3.18 ns
+     - 1.23 to 1.39 ns
    * - SRAM clock advance
-     - 0.948 to 0.975 ns
-     - 0.411 to 0.428 ns
-   * - ``clk_reg`` register latency
-     - 0.43 ns
-     - 0.19 ns
+     - 0.948 to 0.990 ns
+     - 0.412 to 0.437 ns
+   * - ``clk_reg`` register latency, mean
+     - 0.77 ns
+     - 0.34 ns
    * - hold cells on SRAM input pins
-     - none after the tree, 44 on 34 pins after global route
+     - 192 on 116 pins after the tree, 930 on 657 pins after global route
      -
+
+The gates widen the spread of ``clk_core`` latencies from 0.23 ns in release
+1.0 to 0.42 ns, and the gates of ``reg_port`` lengthen the ``clk_reg`` tree
+from 0.43 to 0.77 ns at the slow corner.
 
 The kit has fast SRAM views at -55 C only, so those stand in at the fast
 corner of -40 C.
