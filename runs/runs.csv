@@ -24,3 +24,9 @@ signoff-r90-01-whole-run,signoff,7879.68x1825.74,11.111,1.703,0.00,0.107,1.703,0
 signoff-r90-02-frozen-start,signoff,7879.68x1825.74,11.111,1.703,0.00,0.107,1.703,0.00,0,0,923550,52.9,"frozen check reads the ECO start database and passes 6 of 6; stopped before DRC, bench edited during the run"
 release-1.0-first,signoff,7879.68x1825.74,11.561,2.138,0.00,0.107,1.703,0.00,0,0,923550,52.9,"make -j2 signoff from a fresh clone of e6cc72f: base SIGNOFF PASS, raised FAIL on record alone (power_mw and eco_changed_pct not yet recorded)"
 release-1.0,signoff,7879.68x1825.74,11.561,2.138,0.00,0.107,1.703,0.00,0,0,923550,52.9,"release run, make -j2 signoff from a fresh clone of d664c80 in 65 minutes: SIGNOFF PASS at both levels, own checks pass"
+route-05-first-gated,route,7879.68x1825.74,11.561,1.899,0.00,0.139,1.449,0.00,0,0,883604,52.7,"137 clock gates; accumulator SRAM 0 advance 0.398 ns fast, 2,427 hold buffers, 1,500 of them on scan links"
+route-05-leaf-stitch,route,7879.68x1825.74,11.561,2.149,0.00,0.102,1.699,0.00,0,0,869248,52.6,"chains stitched by clock leaf, SRAM aim 0.972 ns: 1,137 hold buffers; sign-off: 2 return wires over capacitance, power 23.79 mW"
+route-06-first-try,route,7879.68x1825.74,11.561,2.256,0.00,0.138,1.806,0.00,0,0,836654,52.3,"shared ties and no placement buffering: SRAM advance 0.399 ns fast and 1.023 ns slow"
+route-06-ties-and-repair,route,7879.68x1825.74,11.561,2.208,0.00,0.127,1.758,0.00,0,0,839703,52.4,"513 ties, 4,322 repair buffers at global route; sign-off: 6 pins over the slew limit on long level wires"
+route-07-wire-cut,route,7879.68x1825.74,11.561,1.737,0.00,0.112,1.287,0.00,0,0,841526,52.4,"wires cut at 2 mm, slew margin 30%: sign-off slew clean, one return wire at 340 fF against 300"
+route-07-long-wire-slew,route,7879.68x1825.74,11.561,1.749,0.00,0.110,1.299,0.00,0,0,843888,52.4,"capacitance margin 40%: sign-off electrical 19 of 19; power 23.81 mW base, 24.77 mW raised"
