@@ -756,6 +756,16 @@ edges, 72,192 of them with a read at the add stage, and no read took the
 bypass in any run. ``make bench-bypass-selftest`` shows the assertion firing
 on a copy of the RTL whose luma bypass matches every position.
 
+``verif/port_trace.sv`` binds a monitor to the block's ports that writes
+every port's value at each ``clk_core`` and ``clk_reg`` edge. ``make
+trace-compare`` runs all ten bench runs with it on the RTL and on the RTL of
+release 1.0 (commit ``66310df``) and requires the traces to be equal line for
+line. It holds any change that must not touch the ports' cycle behaviour,
+such as the clock gates of release 1.1, to that rule, which the bench alone
+does not check. ``make trace-compare-selftest`` shows it failing on a copy of
+the compositor whose output words have their lowest bit inverted, which the
+``register_map`` run does not notice.
+
 The power-up reset is applied twice. With every flop starting at 0 in a
 two-state simulation, the synchronized reset only falls at its second
 assertion, and flops behind clock gates need that edge.
