@@ -137,7 +137,7 @@ set rules {
   clock_tree    "repeater named clkbuf_* (clock_tree_synthesis) or buf* (the flow's split of a clock net over the fanout limit) that drives a net of the clk_core or clk_reg network"
   clock_trunk   "repeater named clk_core_root, _trunk, _tap, _pad or _sram* (the flow's own trunk, taps, pads and SRAM branches) on that network"
   setup         "repeater or logic named split* or clone* (repair_timing -setup)"
-  design_repair "repeater named rebuffer*, load_slew*, max_cap*, fanout*, wire* (repair_design, also inside timing-driven global_placement)"
+  design_repair "repeater named rebuffer*, load_slew*, max_cap*, max_length*, fanout*, wire* (repair_design, also inside timing-driven global_placement)"
   fanout_tree   "repeater named fanout_tree_* (the flow's own trees of scan_en and the resets)"
   hold          "repeater named hold* (repair_timing -hold)"
   port          "repeater named input* or output* (buffer_ports) that reaches its port over repeaters alone"
@@ -170,7 +170,7 @@ foreach inst [$block getInsts] {
     set kind setup
   } elseif {$family eq "logic"} {
     set kind [expr {$synthesized ? "logic" : "unclassified"}]
-  } elseif {[regexp {^(rebuffer|load_slew|max_cap|fanout|wire)\d+$} $name]} {
+  } elseif {[regexp {^(rebuffer|load_slew|max_cap|max_length|fanout|wire)\d+$} $name]} {
     set kind design_repair
   } elseif {[regexp {^fanout_tree_\d+$} $name]} {
     set kind fanout_tree

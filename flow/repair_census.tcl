@@ -102,8 +102,8 @@ proc input_iterm {inst} {
 # flow's own trees of scan_en and the resets are counted with them. Tracing
 # runs through these and through the hold and port buffers, which also stand
 # on the nets of synthesis.
-set repair_pattern {^(rebuffer|load_slew|max_cap|fanout|wire|fanout_tree_)\d+$}
-set added_pattern {^(rebuffer|load_slew|max_cap|fanout|wire|fanout_tree_|hold|input|output)\d+$}
+set repair_pattern {^(rebuffer|load_slew|max_cap|max_length|fanout|wire|fanout_tree_)\d+$}
+set added_pattern {^(rebuffer|load_slew|max_cap|max_length|fanout|wire|fanout_tree_|hold|input|output)\d+$}
 proc added_repeater {inst} {
   expr {[dict get $::family [[$inst getMaster] getName]] eq "repeater" && [regexp $::added_pattern [$inst getName]]}
 }
@@ -409,7 +409,7 @@ proc broken_limits {tree class} {
   return $broken
 }
 
-set steps {rebuffer load_slew max_cap fanout wire fanout_tree_}
+set steps {rebuffer load_slew max_cap max_length fanout wire fanout_tree_}
 set tally [dict create]
 set worst [dict create]
 foreach tree $trees {
@@ -507,14 +507,14 @@ puts $report "and the net is classed by the first rule that it meets:"
 foreach {class rule} $classes {
   puts $report [format "  %-13s %s" $class $rule]
 }
-puts $report "Steps by name: rebuffer from timing-driven global placement, load_slew, max_cap, fanout and wire from repair_design"
+puts $report "Steps by name: rebuffer from timing-driven global placement, load_slew, max_cap, max_length, fanout and wire from repair_design"
 puts $report "(setup repair names its buffers alike), tree from the flow's own trees of nets over 4 times the fanout limit."
 puts $report [format "Limits without the buffers: fanout over %d sinks, pin and wire capacitance over the driver's limit," $fanout_limit]
 puts $report "slew of one RC stage over the reach to the farthest sink (ln 4 times the driver's resistance by the load"
 puts $report [format "plus half the wire's RC) over the tightest sink limit; wire %.3g kohm and %.3g pF per um." $wire_res $wire_cap]
 
 puts $report "\nBuffers by class"
-puts $report [format "%-13s %7s %8s %9s %7s %6s %4s %5s %6s %7s %6s %4s %4s %6s %8s  %s" class buffers rebuffer load_slew max_cap fanout wire tree nets sinks fanout cap slew within unneeded limits]
+puts $report [format "%-13s %7s %8s %9s %7s %10s %6s %4s %5s %6s %7s %6s %4s %4s %6s %8s  %s" class buffers rebuffer load_slew max_cap max_length fanout wire tree nets sinks fanout cap slew within unneeded limits]
 set total_buffers 0
 foreach {class rule} $classes {
   set limits [lsort -stride 2 -index 1 -integer -decreasing [list fanout [count $class fanout] capacitance [count $class capacitance] slew [count $class slew]]]
@@ -522,7 +522,7 @@ foreach {class rule} $classes {
   if {[count $class nets] > 0 && [llength $limits] == 0} {
     set limits none
   }
-  puts $report [format "%-13s %7d %8d %9d %7d %6d %4d %5d %6d %7d %6d %4d %4d %6d %8d  %s" $class [count $class buffers] \
+  puts $report [format "%-13s %7d %8d %9d %7d %10d %6d %4d %5d %6d %7d %6d %4d %4d %6d %8d  %s" $class [count $class buffers] \
     {*}[lmap step $steps {count $class step_$step}] [count $class nets] [count $class sinks] \
     [count $class fanout] [count $class capacitance] [count $class slew] [count $class within] [count $class unlimited] [join $limits ", "]]
   incr total_buffers [count $class buffers]
