@@ -145,7 +145,7 @@ written from a copy of the constraints without ``set_driving_cell``, because
 the driving cell's delay would be counted into every input arc, while the
 chip drives the pins with its own cells and times those itself.
 
-.. list-table:: Figures of each revision at hand-off (run ``release-1.0``)
+.. list-table:: Figures of each revision at hand-off (run ``release-1.1``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -156,16 +156,16 @@ chip drives the pins with its own cells and times those itself.
      - 11.561 ns
      - 11.111 ns
    * - workload power (sign-off, typical corner)
-     - 39.1 mW
-     - 40.7 mW
+     - 23.8 mW (39.1 mW at release 1.0)
+     - 24.8 mW (40.7 mW at release 1.0)
    * - static IR drop, worst rail (limit 1.5% for the block)
-     - 0.052% (0.62 mV)
-     - 0.054% (0.64 mV)
-   * - ``clk_core`` insertion delay at the registers, slow / typical / fast
-     - 3.098 / 1.972 / 1.347 ns (slow 2.969 to 3.205)
+     - 0.049% (0.58 mV)
+     - 0.051% (0.61 mV)
+   * - ``clk_core`` insertion delay at the port registers, slow / typical / fast
+     - 3.129 / 2.009 / 1.381 ns (port skew 0.104 ns slow)
      - same
-   * - ``clk_reg`` insertion delay at the registers, slow / typical / fast
-     - 0.442 / 0.283 / 0.189 ns (slow 0.440 to 0.444)
+   * - ``clk_reg`` insertion delay at the port registers, slow / typical / fast
+     - 0.805 / 0.516 / 0.345 ns (port skew 0.025 ns slow)
      - same
    * - scan chains 0 to 7 (``clk_core``)
      - 1,031 or 1,032 flops each
@@ -174,11 +174,15 @@ chip drives the pins with its own cells and times those itself.
      - 91 flops
      - same
 
-The clock insertion delay is the arrival of the clock at the block's
-registers, measured from the clock pin, at which the port budgets of section
-Port timing are counted. Give the neighbours' port registers the same arrival
-in the chip's clock tree. The spread over all registers of the clock is given
-in brackets.
+The clock insertion delay is the mean arrival of the clock at the block's
+port registers, measured from the clock pin, at which the port budgets of
+section Port timing are counted. Give the neighbours' port registers the same
+arrival in the chip's clock tree. The port skew, the largest distance of a
+port register's arrival from that mean, is given in brackets. Release 1.1
+changed both figures, because clock gates now stand in front of many port
+registers: ``clk_core`` moved from 3.098 / 1.972 / 1.347 ns and ``clk_reg``
+from 0.442 / 0.283 / 0.189 ns at release 1.0. Rebalance the neighbours' port
+registers to the new arrivals before you take release 1.1.
 
 The scan chains are the same in both revisions. Chains 0 to 7 run on
 ``clk_core`` from ``scan_in[k]`` to ``scan_out[k]``, and chain 8 runs on
@@ -335,9 +339,9 @@ on each net.
 The specification's limit of 3% static drop on each rail is shared between the
 levels, because their drops add. The block takes 1.5% (18 mV) from the feed
 points to any cell or macro pin, and the chip's grid takes the other 1.5% from
-its pads to the feed points. In the release run ``release-1.0`` the block's
-own drop on the worst rail measured 0.052% (0.62 mV) at the base revision's
-39.1 mW and 0.054% (0.64 mV) at the raised revision's 40.7 mW, with the
+its pads to the feed points. In the release run ``release-1.1`` the block's
+own drop on the worst rail measured 0.049% (0.58 mV) at the base revision's
+23.8 mW and 0.051% (0.61 mV) at the raised revision's 24.8 mW, with the
 sign-off command fed at the points below.
 
 The feed points are listed in ``signoff/azores_mv.feeds.toml``, which
