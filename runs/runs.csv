@@ -30,3 +30,5 @@ route-06-first-try,route,7879.68x1825.74,11.561,2.256,0.00,0.138,1.806,0.00,0,0,
 route-06-ties-and-repair,route,7879.68x1825.74,11.561,2.208,0.00,0.127,1.758,0.00,0,0,839703,52.4,"513 ties, 4,322 repair buffers at global route; sign-off: 6 pins over the slew limit on long level wires"
 route-07-wire-cut,route,7879.68x1825.74,11.561,1.737,0.00,0.112,1.287,0.00,0,0,841526,52.4,"wires cut at 2 mm, slew margin 30%: sign-off slew clean, one return wire at 340 fF against 300"
 route-07-long-wire-slew,route,7879.68x1825.74,11.561,1.749,0.00,0.110,1.299,0.00,0,0,843888,52.4,"capacitance margin 40%: sign-off electrical 19 of 19; power 23.81 mW base, 24.77 mW raised"
+release-1.1-first,signoff,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,0,843888,52.4,"make -j2 signoff SIGNOFF_OPTIONS=--release from a fresh clone of 73d9271: SIGNOFF PASS at both levels, own checks pass, the cell census stopped on 26 max_length buffers"
+release-1.1,signoff,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,0,843888,52.4,"release run, make -j2 signoff SIGNOFF_OPTIONS=--release from a fresh clone of aed8db3 in 61 minutes: SIGNOFF PASS at both levels with the release bars, own checks pass; power 23.81 / 24.77 mW"
