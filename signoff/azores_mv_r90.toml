@@ -39,8 +39,8 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 figure = "period_ns"
 max = 11.111
 
-# instances added, removed or resized over all ECO rounds
+# instances added, removed, resized or moved over all ECO rounds
 [[goal]]
 figure = "eco_changed_pct"
-value = "100 * (cells_added + cells_removed + cells_resized) / placed_cells"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max = 4.0
