@@ -226,7 +226,105 @@ $(STAMP)/eco_equiv.$(ECO_EQ_KEY): $(STAMP)/eco.$(ECO_KEY) $(STAMP)/synth.$(SYNTH
 	  test $$status -eq 0 || { echo "equivalence: exit $$status, not proved"; exit 1; }
 	@touch $@
 
-# Hand-off views of both revisions: GDS, abstract LEF, a Liberty view for
+# The 105 MHz revision: timing ECO rounds on the base revision's routed
+# database. Each round times the previous layout on sign-off's extraction
+# (a parasitics-only sign-off run), and is a stage of its own, keyed by its settings
+# (flow/eco/r105-round-N.tcl), the round script and the previous round, so
+# that make restarts from the round that changed. Each round's netlist gets
+# the equivalence proof; the revision's layout is the last round's.
+R105_PERIOD := 9.524
+R105_DIR := build/eco/r105
+R105_ROUNDS := 1 2
+R105_LAST := $(lastword $(R105_ROUNDS))
+R105_ROUND_FILES := flow/eco_round.tcl flow/settings.tcl flow/setup.tcl flow/clocks.tcl tools/tools.mk
+R105_KEY_0 := $(GDS_KEY)
+R105_FROM_0 := $(BUILD)
+$(foreach n,$(R105_ROUNDS),$(eval R105_KEY_$(n) := $(call content_key,$(R105_ROUND_FILES) flow/eco/r105-round-$(n).tcl,$(R105_KEY_$(shell echo $$(($(n) - 1)))) round $(n))))
+$(foreach n,$(R105_ROUNDS),$(eval R105_FROM_$(n) := $(R105_DIR)/round-$(n)))
+R105_KEY := $(call content_key,flow/eco_start.tcl flow/gds.py,$(R105_KEY_$(R105_LAST)))
+R105_EQ_KEYS := $(foreach n,$(R105_ROUNDS),$(call content_key,flow/eq_netlist.tcl $(EQ_JOB),$(R105_KEY_$(n))))
+
+.PHONY: eco-r105 eco-r105-equiv eco-r105-paths $(foreach n,$(R105_ROUNDS),eco-r105-round-$(n))
+
+eco-r105: $(STAMP)/r105.$(R105_KEY)
+eco-r105-equiv: $(foreach n,$(R105_ROUNDS),$(STAMP)/r105_equiv_$(n).$(word $(n),$(R105_EQ_KEYS)))
+
+# One round: N, the previous round
+define r105_round
+eco-r105-round-$(1): $$(STAMP)/r105_round_$(1).$$(R105_KEY_$(1))
+
+$$(STAMP)/r105_round_$(1).$$(R105_KEY_$(1)): $(if $(filter 0,$(2)),$$(STAMP)/gds.$$(GDS_KEY),$$(STAMP)/r105_round_$(2).$$(R105_KEY_$(2)))
+	@rm -rf $$(STAMP)/r105_round_$(1).* $$(STAMP)/r105.* $$(R105_DIR)/round-$(1)
+	@mkdir -p $$(R105_DIR)/round-$(1)
+	@echo "eco: 105 MHz round $(1), log $$(R105_DIR)/round-$(1)/eco.log"
+	@signoff run signoff/azores_mv_r105.toml -D eco_dir=$$(R105_FROM_$(2)) --only parasitics \
+	  --out $$(R105_DIR)/round-$(1)/from > $$(R105_DIR)/round-$(1)/from.log 2>&1 || { cat $$(R105_DIR)/round-$(1)/from.log; exit 1; }
+	@$$(FLOW_ENV) FLOW_ECO_FROM=$$(R105_FROM_$(2)) FLOW_ECO_START=$$(R105_DIR)/start_cells.tsv \
+	  FLOW_ECO_SPEF_SLOW=$$(R105_DIR)/round-$(1)/from/parasitics/slow_1p08V_125C.spef \
+	  FLOW_ECO_SPEF_FAST=$$(R105_DIR)/round-$(1)/from/parasitics/fast_1p32V_m40C.spef \
+	  FLOW_ECO_DIR=$$(R105_DIR)/round-$(1) FLOW_ECO_ROUND=$(1) FLOW_ECO_SETTINGS=flow/eco/r105-round-$(1).tcl \
+	  $$(call PNR_RUN,flow/eco_round.tcl,$$(R105_DIR)/round-$(1)/eco.log) > /dev/null 2>&1 || \
+	  { grep -E "^eco:|Error" $$(R105_DIR)/round-$(1)/eco.log | tail -20; exit 1; }
+	@grep -E "^eco:" $$(R105_DIR)/round-$(1)/eco.log
+	@touch $$@
+
+$$(STAMP)/r105_equiv_$(1).$$(word $(1),$$(R105_EQ_KEYS)): $$(STAMP)/r105_round_$(1).$$(R105_KEY_$(1)) $$(STAMP)/synth.$$(SYNTH_KEY)
+	@rm -rf $$(STAMP)/r105_equiv_$(1).* $$(R105_DIR)/round-$(1)/eq
+	$$(call eco_equiv,$$(R105_DIR)/round-$(1))
+	@touch $$@
+endef
+
+# Equivalence of a routed netlist in folder $(1) with the frozen netlist's RTL
+define eco_equiv
+@mkdir -p $(1)/eq/in
+@echo "equivalence: $(1) netlist without scan outputs, log $(1)/eq/check.log"
+@$(FLOW_ENV) FLOW_EQ_DB=$(1)/6_final.odb FLOW_EQ_DIR=$(1)/eq \
+  $(call PNR_RUN,flow/eq_netlist.tcl,$(1)/eq/netlist.log) > /dev/null 2>&1 || { tail -20 $(1)/eq/netlist.log; exit 1; }
+@$(call EQ_REF_RUN,$(1)/eq/in/ref.v) > $(1)/eq/ref.log 2>&1 || { tail -20 $(1)/eq/ref.log; exit 1; }
+@cp -r $(BUILD)/synth/stages $(1)/eq/in/stages
+@sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
+  -e "s|@LIBS@|$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIB_FILES),'$(lib)')))|" \
+  $(EQ_JOB) > $(1)/eq/job.yaml
+@cd "$$(realpath $(1)/eq)" && $(call EQ_RUN,job.yaml) > check.log 2>&1; status=$$?; tail -5 check.log; \
+  test $$status -eq 0 || { echo "equivalence: exit $$status, not proved"; exit 1; }
+endef
+
+$(foreach n,$(R105_ROUNDS),$(eval $(call r105_round,$(n),$(shell echo $$(($(n) - 1))))))
+
+# The revision's layout is the last round's, with its GDS, and the ECO's
+# start as a database that the frozen comparison reads.
+$(STAMP)/r105.$(R105_KEY): $(STAMP)/r105_round_$(R105_LAST).$(R105_KEY_$(R105_LAST))
+	@rm -rf $(STAMP)/r105.*
+	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef sram_advance.tsv; do \
+	  cp $(R105_DIR)/round-$(R105_LAST)/$$file $(R105_DIR)/$$file || exit 1; done
+	@echo "eco: 105 MHz revision from round $(R105_LAST)"
+	@awk -F'\t' 'FNR > 1 {print "eco: round " $$1 ": setup WNS " $$2 " ns, TNS " $$3 " ns, hold WNS " $$4 " ns, " \
+	  $$5 " added, " $$6 " removed, " $$7 " resized, " $$8 " moved, " $$9 " nets rerouted, " $$10 "% changed"}' \
+	  $(foreach n,$(R105_ROUNDS),$(R105_DIR)/round-$(n)/round.tsv)
+	@$(FLOW_ENV) FLOW_ECO_DIR=$(R105_DIR) $(call START_DB_RUN,flow/eco_start.tcl,$(R105_DIR)/start.log) > /dev/null 2>&1 || { tail -20 $(R105_DIR)/start.log; exit 1; }
+	@grep -E "^eco:" $(R105_DIR)/start.log
+	@$(call GDS_RUN,$(R105_DIR)/6_final.def,$(R105_DIR)/6_final.gds) > $(R105_DIR)/gds.log 2>&1 || { tail -20 $(R105_DIR)/gds.log; exit 1; }
+	@grep -E "^gds:" $(R105_DIR)/gds.log
+	@touch $@
+
+# Setup paths of the base's routed database at the 105 MHz period, on the
+# flow's extraction and on sign-off's, for the derivation in the plan's
+# section "Late change"
+eco-r105-paths: $(STAMP)/gds.$(GDS_KEY)
+	@test -f $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || { echo "paths: no sign-off run of the base at $(SIGNOFF_OUT)"; exit 1; }
+	@rm -rf $(R105_DIR)/paths
+	@for source in flow signoff; do \
+	  if [ $$source = flow ]; then spef=$(BUILD)/6_final.spef; else spef=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; fi; \
+	  mkdir -p $(R105_DIR)/paths/$$source; \
+	  $(FLOW_ENV) FLOW_PATHS_DB=$(BUILD)/6_final.odb FLOW_PATHS_SPEF=$$spef \
+	    FLOW_PATHS_PERIOD=$(R105_PERIOD) FLOW_PATHS_SLACK=0.3 FLOW_PATHS_OUT=$(R105_DIR)/paths/$$source \
+	    $(call PNR_RUN,flow/eco_paths.tcl,$(R105_DIR)/paths/$$source/paths.log) > /dev/null 2>&1 || \
+	    { tail -20 $(R105_DIR)/paths/$$source/paths.log; exit 1; }; \
+	  echo "paths: $$source extraction"; grep -E "^paths:" $(R105_DIR)/paths/$$source/paths.log; \
+	  cat $(R105_DIR)/paths/$$source/summary.txt; \
+	done
+
+# Hand-off views of every revision: GDS, abstract LEF, a Liberty view for
 # each corner (each written in a run of its own), netlist, SPEF and SDC
 HANDOFF_DIR := build/handoff
 
@@ -254,15 +352,18 @@ PIN_ORDER_INPUTS := --settings flow/settings.tcl --lef $(LEF_FILES)
 
 .PHONY: handoff handoff-pins-selftest
 
-handoff: $(STAMP)/gds.$(GDS_KEY) $(STAMP)/eco.$(ECO_KEY)
+handoff: $(STAMP)/gds.$(GDS_KEY) $(STAMP)/eco.$(ECO_KEY) $(STAMP)/r105.$(R105_KEY)
 	@rm -rf $(HANDOFF_DIR)
 	$(call handoff_views,base,$(BUILD)/6_final.odb,$(BUILD)/6_final.spef,11.561,$(BUILD)/6_final.gds)
 	$(call handoff_views,r90,$(ECO_DIR)/6_final.odb,$(ECO_DIR)/6_final.spef,11.111,$(ECO_DIR)/6_final.gds)
+	$(call handoff_views,r105,$(R105_DIR)/6_final.odb,$(R105_DIR)/6_final.spef,$(R105_PERIOD),$(R105_DIR)/6_final.gds)
 	@$(PIN_ORDER) write $(PIN_ORDER_INPUTS) --def $(BUILD)/6_final.def --out $(HANDOFF_DIR)/base
 	@$(PIN_ORDER) write $(PIN_ORDER_INPUTS) --def $(ECO_DIR)/6_final.def --out $(HANDOFF_DIR)/r90
+	@$(PIN_ORDER) write $(PIN_ORDER_INPUTS) --def $(R105_DIR)/6_final.def --out $(HANDOFF_DIR)/r105
 	@$(PIN_ORDER) check $(PIN_ORDER_INPUTS) --revision base $(BUILD)/6_final.def $(HANDOFF_DIR)/base \
-	  --revision r90 $(ECO_DIR)/6_final.def $(HANDOFF_DIR)/r90 --reference release-1.0 $(REFERENCE_DIR)
-	@ls $(HANDOFF_DIR)/base $(HANDOFF_DIR)/r90
+	  --revision r90 $(ECO_DIR)/6_final.def $(HANDOFF_DIR)/r90 \
+	  --revision r105 $(R105_DIR)/6_final.def $(HANDOFF_DIR)/r105 --reference release-1.0 $(REFERENCE_DIR)
+	@ls $(HANDOFF_DIR)/base $(HANDOFF_DIR)/r90 $(HANDOFF_DIR)/r105
 
 # Write the pin order of a broken copy of the raised revision's DEF ($(1))
 # and require exit 1 with every fault in $(2) named.
@@ -351,6 +452,7 @@ clean-flow:
 
 SCANSIM_DIR := build/scansim
 SCANSIM_NETLIST ?= $(BUILD)/3_place.v
+SCANSIM_OUT ?= $(SCANSIM_DIR)
 SCANSIM_MODELS := $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(PDK_REF)/sg13g2_sram/verilog/$(TILE_MASTER).v \
@@ -365,7 +467,7 @@ RESET_XCHECK = python3 scripts/reset_xcheck.py --sim $(SCANSIM_COMMAND) --models
 .PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest
 
 scan-sim:
-	@$(SCAN_SHIFT) --out $(SCANSIM_DIR)/shift
+	@$(SCAN_SHIFT) --out $(SCANSIM_OUT)/shift
 
 # Run the scan check on a broken copy of the netlist ($(2)) and require
 # exit 1 with exactly the chains $(3) failing.
@@ -385,7 +487,7 @@ scan-sim-selftest:
 	@echo "selftest: the scan check failed on the cut chain and on the exchanged chains, as it must"
 
 xcheck:
-	@$(RESET_XCHECK) --netlist $(SCANSIM_NETLIST) --out $(SCANSIM_DIR)/xcheck
+	@$(RESET_XCHECK) --netlist $(SCANSIM_NETLIST) --out $(SCANSIM_OUT)/xcheck
 
 xcheck-selftest:
 	@mkdir -p $(SCANSIM_DIR)/selftest
@@ -409,45 +511,74 @@ xcheck-selftest:
 
 SIGNOFF_OUT := build/signoff/azores_mv
 SIGNOFF_R90_OUT := build/signoff/azores_mv_r90
+SIGNOFF_R105_OUT := build/signoff/azores_mv_r105
 
-# make signoff SIGNOFF_OPTIONS=--release applies the release bars at both
-# levels in the same run.
+# make signoff SIGNOFF_OPTIONS=--release applies the release bars at every
+# level in the same run.
 SIGNOFF_OPTIONS ?=
 
-.PHONY: signoff signoff-base signoff-r90 signoff-own check-sram-advance check-sram-advance-selftest
+.PHONY: signoff signoff-base signoff-r90 signoff-r105 signoff-own check-sram-advance check-sram-advance-selftest
 
-signoff: signoff-base signoff-r90 handoff
+signoff: signoff-base signoff-r90 signoff-r105 handoff
 	@$(MAKE) --no-print-directory signoff-own
 	@$(MAKE) --no-print-directory handoff-pins-selftest
 	@$(MAKE) --no-print-directory cell-census
+	@$(MAKE) --no-print-directory cell-census CENSUS_DB=$(R105_DIR)/6_final.odb CENSUS_REPORT=$(R105_DIR)/reports/cell_census.txt
 	@$(MAKE) --no-print-directory worst-paths
 	@grep -Eq "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_OUT).log || { echo "signoff: the base verdict is neither PASS nor OPEN"; exit 1; }
 	@grep -Eq "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_R90_OUT).log || { echo "signoff: the raised verdict is neither PASS nor OPEN"; exit 1; }
+	@grep -Eq "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_R105_OUT).log || { echo "signoff: the 105 MHz verdict is neither PASS nor OPEN"; exit 1; }
+
+# A whole sign-off run: configuration, output folder, name in messages
+define signoff_level
+	@mkdir -p $(dir $(2))
+	@echo "signoff: whole run of the $(3) revision, log $(2).log"
+	@signoff run $(1) $(SIGNOFF_OPTIONS) --out $(2) > $(2).log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" $(2).log; \
+	  echo "signoff: exit $$status"
+endef
 
 signoff-base: gds
-	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@echo "signoff: whole run of the base revision, log $(SIGNOFF_OUT).log"
-	@signoff run signoff/azores_mv.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" $(SIGNOFF_OUT).log; \
-	  echo "signoff: exit $$status"
+	$(call signoff_level,signoff/azores_mv.toml,$(SIGNOFF_OUT),base)
 
 signoff-r90: eco eco-equiv
-	@mkdir -p $(dir $(SIGNOFF_R90_OUT))
-	@echo "signoff: whole run of the raised revision, log $(SIGNOFF_R90_OUT).log"
-	@signoff run signoff/azores_mv_r90.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_R90_OUT) > $(SIGNOFF_R90_OUT).log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" $(SIGNOFF_R90_OUT).log; \
+	$(call signoff_level,signoff/azores_mv_r90.toml,$(SIGNOFF_R90_OUT),raised)
+
+signoff-r105: eco-r105 eco-r105-equiv
+	$(call signoff_level,signoff/azores_mv_r105.toml,$(SIGNOFF_R105_OUT),105 MHz)
+
+# Sign-off run of one 105 MHz round's layout (make signoff-r105-round
+# ROUND=N), with the checks that a round needs and an output of its own
+R105_ROUND_CHECKS ?= timing,equiv,rtl,frozen,placement,macros,bench,power,ir,goals
+
+.PHONY: signoff-r105-round
+
+signoff-r105-round:
+	@test -n "$(ROUND)" -a -f $(R105_DIR)/round-$(ROUND)/6_final.def || { echo "signoff: no layout of round '$(ROUND)'"; exit 1; }
+	@mkdir -p build/signoff
+	@echo "signoff: round $(ROUND) of the 105 MHz revision ($(R105_ROUND_CHECKS)), log build/signoff/r105-round-$(ROUND).log"
+	@signoff run signoff/azores_mv_r105.toml -D eco_dir=$(R105_DIR)/round-$(ROUND) --only $(R105_ROUND_CHECKS) \
+	  --out build/signoff/r105-round-$(ROUND) > build/signoff/r105-round-$(ROUND).log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" build/signoff/r105-round-$(ROUND).log; \
 	  echo "signoff: exit $$status"
 
-signoff-own: gds eco
+signoff-own: gds eco eco-r105
 	@$(MAKE) --no-print-directory scan-sim SCANSIM_NETLIST=$(BUILD)/6_final.v
 	@$(MAKE) --no-print-directory xcheck SCANSIM_NETLIST=$(BUILD)/6_final.v
+	@$(MAKE) --no-print-directory scan-sim SCANSIM_NETLIST=$(R105_DIR)/6_final.v SCANSIM_OUT=$(SCANSIM_DIR)/r105
+	@$(MAKE) --no-print-directory xcheck SCANSIM_NETLIST=$(R105_DIR)/6_final.v SCANSIM_OUT=$(SCANSIM_DIR)/r105
 	@$(CHECK_FLOORPLAN) --def $(BUILD)/6_final.def --same-as $(REFERENCE_DIR)/floorplan.def
 	@$(CHECK_FLOORPLAN) --def $(ECO_DIR)/6_final.def --same-as $(BUILD)/6_final.def
 	@$(CHECK_FLOORPLAN) --def $(ECO_DIR)/6_final.def --same-as $(REFERENCE_DIR)/floorplan.def
+	@$(CHECK_FLOORPLAN) --def $(R105_DIR)/6_final.def --same-as $(BUILD)/6_final.def
+	@$(CHECK_FLOORPLAN) --def $(R105_DIR)/6_final.def --same-as $(REFERENCE_DIR)/floorplan.def
 	@$(MAKE) --no-print-directory check-sram-advance
+	@$(MAKE) --no-print-directory check-sram-advance SRAM_ADVANCE_REPORT=$(R105_DIR)/sram_advance.tsv
+
+SRAM_ADVANCE_REPORT ?= $(BUILD)/reports/6_final_sram_advance.tsv
 
 check-sram-advance:
-	@python3 scripts/check_sram_advance.py $(BUILD)/reports/6_final_sram_advance.tsv
+	@python3 scripts/check_sram_advance.py $(SRAM_ADVANCE_REPORT)
 
 # The check must fail when one SRAM's fast-corner advance drops below 0.4 ns.
 check-sram-advance-selftest:
