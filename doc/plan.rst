@@ -1158,3 +1158,109 @@ Every flow stage reports slack at both periods, so the base layout is built
 with the raised period in view. On the current layout the ECO found setup
 +1.685 ns and hold +0.136 ns at 11.111 ns and changed no cell (run
 ``eco-01-raised-revision``).
+
+105 MHz revision
+----------------
+
+The 105 MHz revision runs ``clk_core`` at 9.524 ns with the base revision's
+RTL, netlist, macros, pins, outline and clock tree. The setup uncertainty
+stays at the locked 0.3468 ns, which is 3.6% of the new period. The port
+budgets follow the period, because the constraints take them as shares of
+it: 3.810 ns each way on the input link (40%), 4.286 ns on the output link
+(45%) and 3.810 ns on the scan ports of chains 0 to 7 (40%). The register
+port, chain 8 and scan shift keep their own clocks and budgets.
+
+Paths at 9.524 ns
+~~~~~~~~~~~~~~~~~
+
+``make eco-r105-paths`` times the base's routed database at 9.524 ns at the
+slow corner, once on the flow's extraction and once on the extraction of the
+base's sign-off run, and lists every end under 0.3 ns with its logic depth,
+cell and wire delay and worst fanout. Only register-to-register paths of
+``clk_core`` fail, all inside one unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit and path
+     - failing ends (sign-off extraction)
+     - worst slack
+     - depth
+     - wire share
+   * - ``u_hfilter``, ``stage1_chroma_phase`` into ``chroma_product``
+     - 4
+     - -0.380 ns
+     - 35 to 40 cells
+     - 0.4%
+   * - ``u_reg_bank_west``, ``bus_addr`` into ``rb_rdata``
+     - 6
+     - -0.155 ns
+     - 26 cells
+     - 5.6%
+   * - ``u_line_input``, ``head_beat`` into ``held_luma_row``
+     - 12
+     - -0.140 ns
+     - 41 to 42 cells
+     - 0.4%
+
+The 22 ends miss by 2.54 ns in all. Depth counts the launching register, and
+wire share is the interconnect delay over the path's data delay. Next come the tile SRAM
+reads into ``rd_data`` (+0.253 ns, 64 ends a bank), the scan input
+``scan_in[2]`` into ``u_hfilter`` (+0.254 ns, whose budget shrinks with the
+period) and the accumulator read-modify-write. The flow's extraction reads
+the same database 0.09 to 0.5 ns faster on these paths (worst -0.288 ns,
+two failing ends), because sign-off's slow corner takes the wire
+capacitance 1.12 times, and every cell on them has the smallest drive: all
+40 cells of the worst ``u_hfilter`` path, 39 of 42 in ``u_line_input`` and
+23 of 26 in ``u_reg_bank_west``.
+
+Each class therefore needs sizing. No path has a long wire to buffer (the
+longest wire share is 5.6%), no driver on them has more than 8 loads to
+clone for, and no cell lies off its path far enough to be worth a move. The
+``u_hfilter`` product and the ``u_line_input`` row computation are deep
+enough that only an RTL change, a further pipeline stage, would cut their
+depth. At 9.524 ns sizing closes them, so no such change is made. The SRAM
+reads have no logic to size: only the frozen clock tree could move them,
+and they leave +0.25 ns, which sets a wall near 108 MHz.
+
+ECO rounds
+~~~~~~~~~~
+
+The revision is reached by rounds of ``flow/eco_round.tcl``, each a make
+stage that starts from the previous round's routed database (round 1 from
+the base's) and writes its own database, DEF, netlist and SPEF under
+``build/eco/r105/round-N``. Each round's settings stand in
+``flow/eco/r105-round-N.tcl``: the setup aim, the hold margin, the kinds of
+moves and the least slack before detailed routing for which the round goes
+on. A round:
+
+#. times the previous layout at 9.524 ns on sign-off's extraction of it,
+   from a sign-off run of the parasitics check alone,
+#. keeps the clock tree (every clock net and the cells that drive one) and
+   the macros from any change,
+#. takes the fill out and resizes, swaps pins, buffers and clones toward
+   the setup aim, without rebuilding logic, and repairs hold only at ends
+   that miss its margin,
+#. places the changed cells with every other cell locked,
+#. destroys the wires of every net whose pins changed or moved, routes those
+   nets globally and stops if setup before detailed routing is under the
+   round's least slack,
+#. routes them in detail, puts the fill back, extracts and counts the
+   cells added, removed, resized and moved, in the round and against the
+   start.
+
+A resized cell that also had to move counts twice, as the frozen
+comparison counts it. ``make eco-r105-equiv`` proves each round's netlist
+equal to the RTL, and ``make signoff-r105-round ROUND=N`` runs the round's
+sign-off checks (timing, equivalence, RTL, frozen, placement, macros, bench,
+power, IR drop and goals) into an output of its own. The revision's layout
+is the last round's, and its sign-off configuration,
+``signoff/azores_mv_r105.toml``, has goals of 9.524 ns and at most 4% of the
+placed cells changed.
+
+The first attempt at round 1 read the flow's extraction and aimed at
++0.20 ns. It resized 23 cells, and sign-off read 6 ``rb_rdata`` ends of
+``u_reg_bank_west`` at -0.154 ns, which the flow's extraction had put over
++0.3 ns. The rounds have read sign-off's extraction since, with an aim of
++0.10 ns. The records ``eco-r105-rounds`` and ``eco-r105-01-flow-extraction``
+give the figures of each round.

@@ -118,8 +118,11 @@ proc round_timing {label} {
   return [list $setup [sta::total_negative_slack -max -scene slow] $hold $groups]
 }
 
+# the worst ends of clk_core in one line each, then the worst path in full
 proc write_worst_paths {file} {
-  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 -scene slow > $file
+  report_checks -path_delay max -path_group clk_core -group_path_count 10 -endpoint_path_count 1 \
+    -format end -digits 3 -scene slow > $file
+  report_checks -path_delay max -path_group clk_core -fields {fanout cap slew} -digits 3 -scene slow >> $file
 }
 
 lassign [round_timing "before"] setup_before tns_before hold_before groups_before
