@@ -22,6 +22,11 @@ PNR_CTS_ARGS := -max_skew 0.1
 PNR_STEP_TCL = set_signoff_parts -noise_cures 0; \
   set_extraction_rules_file -flow $(PLATFORM)/rcx_patterns.rules
 
+# Timing ECO rounds: the repair keeps the netlist's logic and registers and
+# leaves the clock tree alone, and hold repair pads only ends that miss.
+PNR_ECO_SETUP_ARGS := -skip_remap -copy_registers off
+PNR_ECO_HOLD_ARGS := -hold_missed_only
+
 # pictures: openroad, since the layout tool draws none
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 
