@@ -263,6 +263,7 @@ $$(STAMP)/r105_round_$(1).$$(R105_KEY_$(1)): $(if $(filter 0,$(2)),$$(STAMP)/gds
 	  FLOW_ECO_SPEF_SLOW=$$(R105_DIR)/round-$(1)/from/parasitics/slow_1p08V_125C.spef \
 	  FLOW_ECO_SPEF_FAST=$$(R105_DIR)/round-$(1)/from/parasitics/fast_1p32V_m40C.spef \
 	  FLOW_ECO_DIR=$$(R105_DIR)/round-$(1) FLOW_ECO_ROUND=$(1) FLOW_ECO_SETTINGS=flow/eco/r105-round-$(1).tcl \
+	  FLOW_ECO_SETUP_ARGS="$$(PNR_ECO_SETUP_ARGS)" FLOW_ECO_HOLD_ARGS="$$(PNR_ECO_HOLD_ARGS)" \
 	  $$(call PNR_RUN,flow/eco_round.tcl,$$(R105_DIR)/round-$(1)/eco.log) > /dev/null 2>&1 || \
 	  { grep -E "^eco:|Error" $$(R105_DIR)/round-$(1)/eco.log | tail -20; exit 1; }
 	@grep -E "^eco:" $$(R105_DIR)/round-$(1)/eco.log

@@ -11,6 +11,8 @@
 #                   the round's reports
 #   FLOW_ECO_ROUND  the round's number
 #   FLOW_ECO_SETTINGS  the round's settings (flow/eco/REVISION-round-N.tcl)
+#   FLOW_ECO_SETUP_ARGS, FLOW_ECO_HOLD_ARGS
+#                   further options of the setup and hold repair
 #
 # The round times the previous database on sign-off's extraction at the new
 # period, since the flow's extraction reads the thin drivers of the deep
@@ -185,10 +187,10 @@ puts "eco: round $round keeps $kept_nets clock nets and their $kept_cells drivin
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin \
-  -sequence [join $eco_moves ,] -skip_last_gasp -skip_remap -copy_registers off
+  -sequence [join $eco_moves ,] -skip_last_gasp {*}$::env(FLOW_ECO_SETUP_ARGS)
 # Hold is repaired only where it misses the margin: the base layout's hold
 # padding stays, and no end that meets it gets more.
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp {*}$::env(FLOW_ECO_HOLD_ARGS)
 
 # Place the new and resized cells; every other cell is locked in place.
 set repaired_cells [cell_states $block]
