@@ -648,11 +648,13 @@ endef
 
 worst-paths:
 	@mkdir -p $(PATHS_DIR)
-	@python3 scripts/worst_paths.py base=$(SIGNOFF_OUT) r90=$(SIGNOFF_R90_OUT) > $(PATHS_DIR)/worst_paths.tsv
+	@python3 scripts/worst_paths.py base=$(SIGNOFF_OUT) r90=$(SIGNOFF_R90_OUT) r105=$(SIGNOFF_R105_OUT) > $(PATHS_DIR)/worst_paths.tsv
 	$(call path_reports,base,slow,$(BUILD)/6_final.odb,$(SIGNOFF_OUT),slow_1p08V_125C,11.561)
 	$(call path_reports,base,fast,$(BUILD)/6_final.odb,$(SIGNOFF_OUT),fast_1p32V_m40C,11.561)
 	$(call path_reports,r90,slow,$(ECO_DIR)/6_final.odb,$(SIGNOFF_R90_OUT),slow_1p08V_125C,11.111)
 	$(call path_reports,r90,fast,$(ECO_DIR)/6_final.odb,$(SIGNOFF_R90_OUT),fast_1p32V_m40C,11.111)
+	$(call path_reports,r105,slow,$(R105_DIR)/6_final.odb,$(SIGNOFF_R105_OUT),slow_1p08V_125C,$(R105_PERIOD))
+	$(call path_reports,r105,fast,$(R105_DIR)/6_final.odb,$(SIGNOFF_R105_OUT),fast_1p32V_m40C,$(R105_PERIOD))
 
 # Every bench run with the accumulator's bypass assertion bound in. The
 # sign-off command refuses a bench that reaches inside the design, so the
