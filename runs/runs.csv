@@ -32,3 +32,5 @@ route-07-wire-cut,route,7879.68x1825.74,11.561,1.737,0.00,0.112,1.287,0.00,0,0,8
 route-07-long-wire-slew,route,7879.68x1825.74,11.561,1.749,0.00,0.110,1.299,0.00,0,0,843888,52.4,"capacitance margin 40%: sign-off electrical 19 of 19; power 23.81 mW base, 24.77 mW raised"
 release-1.1-first,signoff,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,0,843888,52.4,"make -j2 signoff SIGNOFF_OPTIONS=--release from a fresh clone of 73d9271: SIGNOFF PASS at both levels, own checks pass, the cell census stopped on 26 max_length buffers"
 release-1.1,signoff,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,0,843888,52.4,"release run, make -j2 signoff SIGNOFF_OPTIONS=--release from a fresh clone of aed8db3 in 61 minutes: SIGNOFF PASS at both levels with the release bars, own checks pass; power 23.81 / 24.77 mW"
+eco-r105-01-flow-extraction,eco,7879.68x1825.74,9.524,-0.154,-0.91,0.117,-,-,0,0,not recorded,52.4,"round 1 timed on the flow's extraction, 23 cells resized: sign-off reads 6 rb_rdata ends at -0.154 ns"
+eco-r105-rounds,eco,7879.68x1825.74,9.524,0.104,0.00,0.117,-,-,0,0,843955,52.4,"two rounds on sign-off's extraction: 29 cells resized and 10 moved (0.105%); each round's sign-off checks pass"
