@@ -308,6 +308,30 @@ $(STAMP)/r105.$(R105_KEY): $(STAMP)/r105_round_$(R105_LAST).$(R105_KEY_$(R105_LA
 	@grep -E "^gds:" $(R105_DIR)/gds.log
 	@touch $@
 
+# A round must stop before detailed routing when its timing there is under
+# its accept_wns: round 1 again, into a scratch folder, with an accept_wns
+# of 5 ns, which no layout here reaches.
+R105_SELFTEST_DIR := build/selftest/eco-r105
+
+.PHONY: eco-r105-round-selftest
+
+eco-r105-round-selftest: $(STAMP)/r105_round_1.$(R105_KEY_1)
+	@rm -rf $(R105_SELFTEST_DIR)
+	@mkdir -p $(R105_SELFTEST_DIR)/round-1
+	@sed 's/^set eco_accept_wns .*/set eco_accept_wns 5.0/' flow/eco/r105-round-1.tcl > $(R105_SELFTEST_DIR)/round-1.tcl
+	@! cmp -s flow/eco/r105-round-1.tcl $(R105_SELFTEST_DIR)/round-1.tcl || { echo "selftest: accept_wns was not raised"; exit 1; }
+	@$(FLOW_ENV) FLOW_ECO_FROM=$(BUILD) FLOW_ECO_START=$(R105_SELFTEST_DIR)/start_cells.tsv \
+	  FLOW_ECO_SPEF_SLOW=$(R105_DIR)/round-1/from/parasitics/slow_1p08V_125C.spef \
+	  FLOW_ECO_SPEF_FAST=$(R105_DIR)/round-1/from/parasitics/fast_1p32V_m40C.spef \
+	  FLOW_ECO_DIR=$(R105_SELFTEST_DIR)/round-1 FLOW_ECO_ROUND=1 FLOW_ECO_SETTINGS=$(R105_SELFTEST_DIR)/round-1.tcl \
+	  FLOW_ECO_SETUP_ARGS="$(PNR_ECO_SETUP_ARGS)" FLOW_ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)" \
+	  $(call PNR_RUN,flow/eco_round.tcl,$(R105_SELFTEST_DIR)/round-1/eco.log) > /dev/null 2>&1; status=$$?; \
+	  grep -E "does not converge" $(R105_SELFTEST_DIR)/round-1/eco.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "does not converge" $(R105_SELFTEST_DIR)/round-1/eco.log || \
+	    test -f $(R105_SELFTEST_DIR)/round-1/6_final.odb; then \
+	    echo "selftest: the round went on to route with an accept_wns of 5 ns"; exit 1; fi
+	@echo "selftest: the round stopped before detailed routing on an accept_wns of 5 ns, as it must"
+
 # Setup paths of the base's routed database at the 105 MHz period, on the
 # flow's extraction and on sign-off's, for the derivation in the plan's
 # section "Late change"
@@ -523,6 +547,7 @@ SIGNOFF_OPTIONS ?=
 signoff: signoff-base signoff-r90 signoff-r105 handoff
 	@$(MAKE) --no-print-directory signoff-own
 	@$(MAKE) --no-print-directory handoff-pins-selftest
+	@$(MAKE) --no-print-directory eco-r105-round-selftest
 	@$(MAKE) --no-print-directory cell-census
 	@$(MAKE) --no-print-directory cell-census CENSUS_DB=$(R105_DIR)/6_final.odb CENSUS_REPORT=$(R105_DIR)/reports/cell_census.txt
 	@$(MAKE) --no-print-directory worst-paths
