@@ -153,6 +153,44 @@ read +0.103 ns before detailed routing; sign-off read +0.104 ns.
    eco: round 2 after global route: 9.524 ns period, setup WNS 0.103 ns, TNS 0.000 ns, hold WNS 0.116 ns
    eco: round 2 changes: 0 added, 0 removed, 3 resized, 1 moved, 7 nets rerouted
 
+What changed
+------------
+
+Every change is an upsizing to the next drive or two of the same function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - cells
+   * - ``sg13g2_inv_1``
+     - ``sg13g2_inv_2``
+     - 16
+   * - ``sg13g2_buf_1``
+     - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 3, 1
+   * - ``sg13g2_sdfrbpq_1``
+     - ``sg13g2_sdfrbpq_2``
+     - 3
+   * - ``sg13g2_nor2b_1``
+     - ``sg13g2_nor2b_2``
+     - 2
+   * - ``sg13g2_and2_1``, ``and4_1``, ``nor2_1``, ``a21oi_1``
+     - the ``_2`` size
+     - 1 each
+
+The three registers are the launching registers of the three paths
+(``stage1_chroma_phase``, ``head_beat`` and ``bus_addr``). They stay on
+their clock nets with the same names, and the frozen check keeps the clock
+tree, but their larger clock pins move the mean clock arrival of their
+units by under a picosecond: the SRAM clock advance of
+``u_vaccum.g_acc[0]`` reads 0.411 ns at the fast corner against 0.412 ns
+in the base. ``make check-sram-advance`` passes on each round's report (15
+of 15, 0.948 to 0.990 ns slow, 0.411 to 0.437 ns fast). The scan shift
+simulation (9 chains) and the four-state reset check (12 outputs) pass on
+both rounds' netlists.
+
 Cost
 ----
 
