@@ -5,8 +5,9 @@ Azores-MV is a flat hard block, long and narrow, that sits between the receive
 engine to the north and the thumbnail encoder and control processor to the
 south. Its outline, macro rows and power grid are given in the Azores-MV design
 plan, section Floorplan. This page gives what you need to place, connect, time
-and feed the block in the chip. The same pins, budgets and supply apply to both
-revisions (86.5 MHz and 90 MHz).
+and feed the block in the chip. The same pins and supply apply to all three
+revisions (86.5 MHz, 90 MHz and 105 MHz), and the port budgets follow each
+revision's period.
 
 Pins
 ----
@@ -49,26 +50,27 @@ each bus runs from bit 0 upwards.
        ``reg_wdata[31:0]``, ``reg_we``, ``clk_reg``, ``rst_reg_n``
 
 The exact pin positions are in the block's LEF and DEF, which are written for
-both revisions from the same pin placement.
+every revision from the same pin placement.
 
 Pin order
 ---------
 
 ``make handoff`` writes the pin order of each revision from its routed DEF,
-into the revision's folder beside its other views (``build/handoff/base`` and
-``build/handoff/r90``). ``pins_north.tsv`` is the edge that faces the receive
+into the revision's folder beside its other views (``build/handoff/base``,
+``build/handoff/r90`` and ``build/handoff/r105``). ``pins_north.tsv`` is the edge that faces the receive
 engine, and ``pins_south.tsv`` the edge that faces the encoder and control
 processor. Each file lists every signal pin of its edge from the west end, one
 pin a line, in tab-separated columns below a header line. The first line is a
 comment with the command that wrote the file. Do not edit the files, but write
-them again with ``make handoff``. Because both revisions have the same pins, a
+them again with ``make handoff``. Because the revisions have the same pins, a
 ``diff`` of their files shows that first line alone.
 
-The pin order of release 1.1 is that of release 1.0. Release 1.0's pin order
-files and its die, macros and pins as a DEF stand in ``reference/release-1.0``,
-the floorplan places every signal pin from that DEF, and ``make handoff``
-fails when either revision's pin order differs from release 1.0's in any
-column. The chip therefore needs no change of wiring to take release 1.1.
+The pin order of releases 1.1 and 1.2 is that of release 1.0. Release 1.0's
+pin order files and its die, macros and pins as a DEF stand in
+``reference/release-1.0``, the floorplan places every signal pin from that
+DEF, and ``make handoff`` fails when any revision's pin order differs from
+release 1.0's in any column. The chip therefore needs no change of wiring to
+take release 1.2 or its 105 MHz revision.
 
 .. list-table::
    :header-rows: 1
@@ -109,10 +111,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each revision from its routed database,
-the base revision under ``build/handoff/base`` and the raised revision under
-``build/handoff/r90``. Both revisions have the same netlist, pins, outline and
-clock tree, so their views differ only in the period that their constraints
-and timing views are written at.
+the base revision under ``build/handoff/base``, the raised revision under
+``build/handoff/r90`` and the 105 MHz revision under ``build/handoff/r105``.
+The three revisions have the same pins, outline, macros and clock tree. The
+base and raised revisions also have the same netlist, so their views differ
+only in the period that their constraints and timing views are written at.
+The 105 MHz revision's netlist differs from theirs in the drive of 29 cells
+that its timing ECO resized, and is proved equal to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -145,33 +150,41 @@ written from a copy of the constraints without ``set_driving_cell``, because
 the driving cell's delay would be counted into every input arc, while the
 chip drives the pins with its own cells and times those itself.
 
-.. list-table:: Figures of each revision at hand-off (run ``release-1.1``)
+.. list-table:: Figures of each revision at hand-off (run ``release-1.2``)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - figure
      - base (86.5 MHz)
      - raised (90 MHz)
+     - 105 MHz
    * - ``clk_core`` period
      - 11.561 ns
      - 11.111 ns
+     - 9.524 ns
    * - workload power (sign-off, typical corner)
      - 23.8 mW (39.1 mW at release 1.0)
      - 24.8 mW (40.7 mW at release 1.0)
+     - 28.9 mW
    * - static IR drop, worst rail (limit 1.5% for the block)
      - 0.049% (0.58 mV)
      - 0.051% (0.61 mV)
+     - 0.059% (0.71 mV)
    * - ``clk_core`` insertion delay at the port registers, slow / typical / fast
      - 3.129 / 2.009 / 1.381 ns (port skew 0.104 ns slow)
+     - same
      - same
    * - ``clk_reg`` insertion delay at the port registers, slow / typical / fast
      - 0.805 / 0.516 / 0.345 ns (port skew 0.025 ns slow)
      - same
+     - same
    * - scan chains 0 to 7 (``clk_core``)
      - 1,031 or 1,032 flops each
      - same
+     - same
    * - scan chain 8 (``clk_reg``)
      - 91 flops
+     - same
      - same
 
 The clock insertion delay is the mean arrival of the clock at the block's
@@ -184,7 +197,9 @@ registers: ``clk_core`` moved from 3.098 / 1.972 / 1.347 ns and ``clk_reg``
 from 0.442 / 0.283 / 0.189 ns at release 1.0. Rebalance the neighbours' port
 registers to the new arrivals before you take release 1.1.
 
-The scan chains are the same in both revisions. Chains 0 to 7 run on
+The 105 MHz revision's timing ECO changed no clock-tree cell, so its clock
+arrives at the port registers exactly as in the other two. The scan chains
+are the same in all three revisions. Chains 0 to 7 run on
 ``clk_core`` from ``scan_in[k]`` to ``scan_out[k]``, and chain 8 runs on
 ``clk_reg`` from ``scan_in[8]`` to ``scan_out[8]``.
 
@@ -206,18 +221,22 @@ clocked at that mean arrival. Every hold budget is 0 ns.
      - budget each way
      - at 86.5 MHz
      - at 90 MHz
+     - at 105 MHz
    * - input link
      - ``clk_core``
      - 40% of the period
      - 4.624 ns
      - 4.444 ns
+     - 3.810 ns
    * - output link
      - ``clk_core``
      - 45% of the period
      - 5.202 ns
      - 5.000 ns
+     - 4.286 ns
    * - register port
      - ``clk_reg``
+     - 10 ns
      - 10 ns
      - 10 ns
      - 10 ns
@@ -226,9 +245,11 @@ clocked at that mean arrival. Every hold budget is 0 ns.
      - 40% of the period
      - 4.624 ns
      - 4.444 ns
+     - 3.810 ns
    * - scan chain 8
      - ``clk_reg``
      - 40% of the period
+     - 8 ns
      - 8 ns
      - 8 ns
 
@@ -271,15 +292,18 @@ Clocks
    * - clock
      - base
      - raised
+     - 105 MHz
      - shift
      - setup uncertainty
    * - ``clk_core``
      - 86.5 MHz (11.561 ns)
      - 90 MHz (11.111 ns)
+     - 105 MHz (9.524 ns)
      - 25 MHz
      - 0.3468 ns (1.2 ns in shift)
    * - ``clk_reg``
      - 50 MHz (20 ns)
+     - 50 MHz
      - 50 MHz
      - 25 MHz
      - 0.6 ns (1.2 ns in shift)
@@ -339,10 +363,11 @@ on each net.
 The specification's limit of 3% static drop on each rail is shared between the
 levels, because their drops add. The block takes 1.5% (18 mV) from the feed
 points to any cell or macro pin, and the chip's grid takes the other 1.5% from
-its pads to the feed points. In the release run ``release-1.1`` the block's
+its pads to the feed points. In the release run ``release-1.2`` the block's
 own drop on the worst rail measured 0.049% (0.58 mV) at the base revision's
-23.8 mW and 0.051% (0.61 mV) at the raised revision's 24.8 mW, with the
-sign-off command fed at the points below.
+23.8 mW, 0.051% (0.61 mV) at the raised revision's 24.8 mW and 0.059%
+(0.71 mV) at the 105 MHz revision's 28.9 mW, with the sign-off command fed at
+the points below.
 
 The feed points are listed in ``signoff/azores_mv.feeds.toml``, which
 ``signoff/feed_points.py`` writes from the routed DEF. Write it again after any

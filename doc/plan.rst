@@ -1145,8 +1145,8 @@ outline, and goals of 11.111 ns and at most 4% of the cells changed.
 The frozen comparison starts from the routed database as the ECO read it. The
 ECO writes that start as a DEF before it changes anything, and ``make eco``
 writes it again as ``build/eco/r90/start.odb`` in the database schema that the
-sign-off command reads. Its counts of added, removed and resized cells feed
-the 4% goal. The comparison's placement item is not kept, because it would
+sign-off command reads. Its counts of added, removed, resized and moved cells
+feed the 4% goal, since a moved cell is a changed one. The comparison's placement item is not kept, because it would
 forbid the standard-cell moves that an ECO round may make. The macros, which
 the specification freezes, are held instead by the floorplan check, which
 ``make signoff-own`` runs on the ECO's DEF against the base DEF: every
@@ -1264,3 +1264,11 @@ The first attempt at round 1 read the flow's extraction and aimed at
 +0.3 ns. The rounds have read sign-off's extraction since, with an aim of
 +0.10 ns. The records ``eco-r105-rounds`` and ``eco-r105-01-flow-extraction``
 give the figures of each round.
+
+Two rounds close the revision. Round 1 resized 26 cells, 9 of which moved
+within their rows, and sign-off read it at +0.069 ns, 37 ps under the
+round's estimate on the rerouted ``rb_rdata`` nets. Round 2 resized 3 more
+cells on those paths and reached +0.104 ns. In all, 29 cells were resized
+and 10 moved, 0.105% of the 37,309 placed cells against the 4% goal, with no
+cell added or removed and no hold repair. Hold, slew, capacitance and fanout
+pass as in the base, and the clock tree, pins and outline are unchanged.
