@@ -214,7 +214,7 @@ clocked at that mean arrival. Every hold budget is 0 ns.
 
 .. list-table:: Functional mode
    :header-rows: 1
-   :widths: 18 10 24 24 24
+   :widths: 18 10 18 18 18 18
 
    * - interface
      - clock
