@@ -34,3 +34,7 @@ release-1.1-first,signoff,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,0
 release-1.1,signoff,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,0,843888,52.4,"release run, make -j2 signoff SIGNOFF_OPTIONS=--release from a fresh clone of aed8db3 in 61 minutes: SIGNOFF PASS at both levels with the release bars, own checks pass; power 23.81 / 24.77 mW"
 eco-r105-01-flow-extraction,eco,7879.68x1825.74,9.524,-0.154,-0.91,0.117,-,-,0,0,not recorded,52.4,"round 1 timed on the flow's extraction, 23 cells resized: sign-off reads 6 rb_rdata ends at -0.154 ns"
 eco-r105-rounds,eco,7879.68x1825.74,9.524,0.104,0.00,0.117,-,-,0,0,843955,52.4,"two rounds on sign-off's extraction: 29 cells resized and 10 moved (0.105%); each round's sign-off checks pass"
+release-1.2-first-pass,signoff,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,0,843888,52.4,"make -j2 signoff SIGNOFF_OPTIONS=--release from a fresh clone of f467c9a: base and raised SIGNOFF PASS, own checks pass; the 105 MHz whole run killed for memory beside two extra-rules DRC runs"
+release-1.2,signoff,7879.68x1825.74,9.524,0.104,0.00,0.117,1.160,0.00,0,0,843955,52.4,"the 105 MHz whole run made again in the same clone: SIGNOFF PASS at all three levels with the release bars; 105 MHz setup +0.104 ns, 28.87 mW"
+drc-01-extra-rules-r105,drc,7879.68x1825.74,9.524,0.104,0.00,0.117,-,-,0,not ended,843955,52.4,"the kit's extra rules on the 105 MHz hand-off GDS: 7 of 9 decks ended with 0 markers, extra0 and extra4 still running after 2.5 hours"
+drc-02-extra-rules-base,drc,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,not ended,843888,52.4,"the kit's extra rules on the base hand-off GDS: stopped twice for memory, 6 of 9 decks ended with 0 markers in the first run; third run not ended"
