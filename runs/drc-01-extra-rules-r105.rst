@@ -50,3 +50,59 @@ release run's whole sign-off run (``drc`` 3 of 3).
 A first run on the same layout, from the working build, was stopped at
 23:20 UTC after 25 minutes, before any deck ended, to leave memory to the
 release run.
+
+Second run, alone
+-----------------
+
+The same command on the same files (sha256 of the GDS ``1d53f8b1...``, of
+the DEF ``fb6bf710...``), started at 03:51 UTC on 21 December with only the
+base GDS's run (``drc-02-extra-rules-base``) beside it, and with
+``patience = 2`` in the configuration, which doubles each tool's time-out
+from three to six hours. The rule decks started at 04:11, after the check
+had held the GDS to the database; four ran at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule deck
+     - rules
+     - ended (UTC)
+     - markers
+   * - extra1, extra2
+     - LU.a, LU.d (latch-up)
+     - 04:38, 04:38
+     - 0, 0
+   * - extra5
+     - metal rules (M1.c and on)
+     - 05:01
+     - 0
+   * - extra3
+     - LU.d1 (latch-up)
+     - 05:06
+     - 0
+   * - wells, front, back
+     - the main rules' decks
+     - 05:16, 05:24, 05:34
+     - 0, 0, 0
+   * - extra0
+     - front-end and fill rules (NW, PWB, NBL, Act, AFil and on)
+     - 08:12, after 4 hours
+     - 0
+   * - extra4
+     - LU.c, LU.c1 (latch-up)
+     - not ended at 09:20, after 5 hours 9 minutes
+     - not known
+
+The markers are counted from each deck's report, ``drc/*.lyrdb``.
+
+The check has given no verdict, so the extra rules are not passed on this
+GDS: LU.c and LU.c1 are not checked. The run was left going when this
+record was written; its time-out falls at 10:11.
+
+What was seen of the latch-up deck: it runs on one core in the deck's flat
+mode, as the check starts it, and its memory (3.2 GB) had not changed since
+04:48. A stack trace taken at 07:35 showed it inside one flat interaction
+step of the layout processor. The same deck in the kit's deep mode with four
+threads, started by hand at 07:35 outside the sign-off command only to learn
+whether it ends sooner, had not ended at 09:20 either.
+

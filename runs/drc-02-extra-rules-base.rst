@@ -44,3 +44,59 @@ Both GDS runs beside a whole sign-off run took the machine past its 48 GB:
 a whole run reached about 20 GB at DRC and LVS, and each extra-rules run 11
 to 15 GB. One of the release run's whole runs was killed so
 (``release-1.2``).
+
+Fourth run, alone
+-----------------
+
+The same command on the release run's base GDS (sha256 ``d50649b1...``, of
+the DEF ``c072cdb5...``), started at 03:51 UTC on 21 December with only the
+105 MHz GDS's run (``drc-01-extra-rules-r105``) beside it, and with
+``patience = 2`` in the configuration, which doubles each tool's time-out
+from three to six hours. The rule decks started at 04:11; four ran at a
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule deck
+     - rules
+     - ended (UTC)
+     - markers
+   * - extra1, extra2
+     - LU.a, LU.d (latch-up)
+     - 04:38, 04:39
+     - 0, 0
+   * - extra5
+     - metal rules (M1.c and on)
+     - 05:02
+     - 0
+   * - extra3
+     - LU.d1 (latch-up)
+     - 05:06
+     - 0
+   * - wells, front, back
+     - the main rules' decks
+     - 05:17, 05:24, 05:33
+     - 0, 0, 0
+   * - extra0
+     - front-end and fill rules (NW, PWB, NBL, Act, AFil and on)
+     - 08:10, after 4 hours
+     - 0
+   * - extra4
+     - LU.c, LU.c1 (latch-up)
+     - not ended at 09:20, after 5 hours 9 minutes
+     - not known
+
+The markers are counted from each deck's report, ``drc/*.lyrdb``.
+
+The check has given no verdict, so the extra rules are not passed on this
+GDS: LU.c and LU.c1 are not checked. The run was left going when this
+record was written; its time-out falls at 10:11.
+
+What was seen of the latch-up deck: it runs on one core in the deck's flat
+mode, as the check starts it, and its memory (3.2 GB) had not changed since
+04:48. A stack trace taken at 07:35 showed it inside one flat interaction
+step of the layout processor. The same deck in the kit's deep mode with four
+threads, started by hand at 07:35 outside the sign-off command only to learn
+whether it ends sooner, had not ended at 09:20 either.
+

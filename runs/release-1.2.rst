@@ -218,7 +218,8 @@ written. On the 105 MHz GDS, 7 of the 9 rule decks ended with no marker
 (extra1, extra2, extra3, extra5, front, back and wells), and extra0 and
 extra4 were still running. On the base GDS, 6 of 9 decks ended with no
 marker in a first run, which was stopped for memory, as were two later
-ones.
+ones. Later runs of the same GDS files, alone on the machine, are recorded
+in the same two records.
 
 Not checked
 -----------

@@ -16,7 +16,7 @@ cts-04-placement-estimates,groute,7879.68x1825.74,11.561,2.006,0.00,0.101,1.556,
 route-01-first-route,route,7879.68x1825.74,11.561,2.132,0.00,0.020,1.682,0.00,0 (11 edges into the adjustment),0,919335,52.9,hold 0.020 ns at the fast corner after extraction
 route-02-extraction-estimates,route,7879.68x1825.74,11.561,2.161,0.00,0.105,1.711,0.00,not recorded,0,917437,52.9,estimates follow the extraction rules
 route-03-signoff-electrical,route,7879.68x1825.74,11.561,2.173,0.00,0.126,1.723,0.00,0 (8 edges into the adjustment),0,914991,52.9,"sign-off slack, clocks and electrical pass: setup 2.028 ns, hold 0.100 ns"
-signoff-01-whole-run,signoff,7879.68x1825.74,11.561,2.106,0.00,0.085,1.723,0.00,0,0,914991,52.9,every item passes but structure (unread inputs), ir (old feed points) and rtl (array names); all three fixed and rerun alone
+signoff-01-whole-run,signoff,7879.68x1825.74,11.561,2.106,0.00,0.085,1.723,0.00,0,0,914991,52.9,"every item passes but structure (unread inputs), ir (old feed points) and rtl (array names); all three fixed and rerun alone"
 route-04-reset-rework,route,7879.68x1825.74,11.561,2.135,0.00,0.115,1.685,0.00,0,0,923550,52.9,"RTL of the second review: 38,148 cells synthesized, 51,572 routed, ECO of the raised revision changed nothing"
 signoff-02-whole-run,signoff,7879.68x1825.74,11.561,2.138,0.00,0.107,1.685,0.00,0,0,923550,52.9,"every check of the design passes; record fails on figures missing from runs/signoff.csv"
 signoff-03-whole-run,signoff,7879.68x1825.74,11.561,2.138,0.00,0.107,1.685,0.00,0,0,923550,52.9,SIGNOFF PASS of the base revision
@@ -36,5 +36,5 @@ eco-r105-01-flow-extraction,eco,7879.68x1825.74,9.524,-0.154,-0.91,0.117,-,-,0,0
 eco-r105-rounds,eco,7879.68x1825.74,9.524,0.104,0.00,0.117,-,-,0,0,843955,52.4,"two rounds on sign-off's extraction: 29 cells resized and 10 moved (0.105%); each round's sign-off checks pass"
 release-1.2-first-pass,signoff,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,0,843888,52.4,"make -j2 signoff SIGNOFF_OPTIONS=--release from a fresh clone of f467c9a: base and raised SIGNOFF PASS, own checks pass; the 105 MHz whole run killed for memory beside two extra-rules DRC runs"
 release-1.2,signoff,7879.68x1825.74,9.524,0.104,0.00,0.117,1.160,0.00,0,0,843955,52.4,"the 105 MHz whole run made again in the same clone: SIGNOFF PASS at all three levels with the release bars; 105 MHz setup +0.104 ns, 28.87 mW"
-drc-01-extra-rules-r105,drc,7879.68x1825.74,9.524,0.104,0.00,0.117,-,-,0,not ended,843955,52.4,"the kit's extra rules on the 105 MHz hand-off GDS: 7 of 9 decks ended with 0 markers, extra0 and extra4 still running after 2.5 hours"
-drc-02-extra-rules-base,drc,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,not ended,843888,52.4,"the kit's extra rules on the base hand-off GDS: stopped twice for memory, 6 of 9 decks ended with 0 markers in the first run; third run not ended"
+drc-01-extra-rules-r105,drc,7879.68x1825.74,9.524,0.104,0.00,0.117,-,-,0,not ended,843955,52.4,"the kit's extra rules on the 105 MHz hand-off GDS: first run 7 of 9 decks with 0 markers; second run alone, time-outs doubled: 8 of 9 decks with 0 markers, the LU.c and LU.c1 deck not ended after 5 hours"
+drc-02-extra-rules-base,drc,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,not ended,843888,52.4,"the kit's extra rules on the base hand-off GDS: three runs stopped or not ended; fourth run alone, time-outs doubled: 8 of 9 decks with 0 markers, the LU.c and LU.c1 deck not ended after 5 hours"
