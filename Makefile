@@ -548,6 +548,7 @@ signoff: signoff-base signoff-r90 signoff-r105 handoff
 	@$(MAKE) --no-print-directory signoff-own
 	@$(MAKE) --no-print-directory handoff-pins-selftest
 	@$(MAKE) --no-print-directory eco-r105-round-selftest
+	@$(MAKE) --no-print-directory lu-deck-selftest
 	@$(MAKE) --no-print-directory cell-census
 	@$(MAKE) --no-print-directory cell-census CENSUS_DB=$(R105_DIR)/6_final.odb CENSUS_REPORT=$(R105_DIR)/reports/cell_census.txt
 	@$(MAKE) --no-print-directory worst-paths
@@ -615,6 +616,14 @@ check-sram-advance-selftest:
 	  status=$$?; grep -E "FAIL" $(BUILD)/selftest/sram_advance.log; \
 	  if [ $$status -ne 1 ]; then echo "selftest: the advance check passed a late SRAM clock"; exit 1; fi
 	@echo "selftest: the SRAM advance check failed on a late SRAM clock, as it must"
+
+# The own DRC deck for the latch-up rules LU.c and LU.c1 on its test layouts
+# (tests/lu_deck): two markers of each rule on the bad layout and none on the
+# good one, in tiles and flat. The sign-off runs run the deck on each GDS.
+.PHONY: lu-deck-selftest
+
+lu-deck-selftest:
+	@python3 scripts/lu_deck_selftest.py --out build/selftest/lu_deck
 
 # Cell census of the routed layout: instances by kind, and the registers of
 # each unit by clock gate and load enable. It fails when an instance fits no

@@ -55,6 +55,7 @@ step scan-shift-selftest make scan-sim-selftest
 step reset-xcheck make xcheck
 step reset-xcheck-selftest make xcheck-selftest
 step equivalence make equiv
+step lu-deck-selftest make lu-deck-selftest
 step signoff-early signoff_step "$out/signoff-early" signoff/azores_mv.toml \
   --early build/flow/3_place.def --out "$out/signoff-early"
 
