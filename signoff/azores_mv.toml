@@ -26,3 +26,6 @@ workload = "test=workload"
 # over an hour on this die.
 [decks]
 extra_rules = false
+# The own deck for the latch-up rules LU.c and LU.c1, which stands in for
+# the kit's deck of these two rules (signoff/pending, README "Sign-off status").
+own = ["signoff/lu_abutted_ties.drc"]

@@ -27,6 +27,9 @@ workload = "test=workload +period_ns=11.111"
 # revision does for a block over 10,000 cells.
 [decks]
 extra_rules = false
+# The own deck for the latch-up rules LU.c and LU.c1, which stands in for
+# the kit's deck of these two rules (signoff/pending, README "Sign-off status").
+own = ["signoff/lu_abutted_ties.drc"]
 
 # The ECO's start is the base revision's routed database, as the ECO read it,
 # written again in the schema that this command reads. Only sizes, buffers
