@@ -27,5 +27,5 @@ workload = "test=workload"
 [decks]
 extra_rules = false
 # The own deck for the latch-up rules LU.c and LU.c1, which stands in for
-# the kit's deck of these two rules (signoff/pending, README "Sign-off status").
+# the kit's deck of these two rules (tb/pending, README "Sign-off status").
 own = ["signoff/lu_abutted_ties.drc"]

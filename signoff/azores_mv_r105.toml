@@ -36,7 +36,7 @@ workload = "test=workload +period_ns=9.524"
 [decks]
 extra_rules = false
 # The own deck for the latch-up rules LU.c and LU.c1, which stands in for
-# the kit's deck of these two rules (signoff/pending, README "Sign-off status").
+# the kit's deck of these two rules (tb/pending, README "Sign-off status").
 own = ["signoff/lu_abutted_ties.drc"]
 
 # The ECO's start is the base revision's routed database, as the first

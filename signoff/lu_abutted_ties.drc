@@ -7,7 +7,7 @@
 #
 # It stands in for the sign-off command's run of these two rules, which on
 # this 14.5 mm2 die runs flat on one core and has not ended within its
-# time-out (README, "Sign-off status", and signoff/pending). It is written
+# time-out (README, "Sign-off status", and tb/pending). It is written
 # for this project.
 #
 # Inputs, as the sign-off command passes them to an own deck:
