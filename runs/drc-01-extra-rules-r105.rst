@@ -106,3 +106,51 @@ step of the layout processor. The same deck in the kit's deep mode with four
 threads, started by hand at 07:35 outside the sign-off command only to learn
 whether it ends sooner, had not ended at 09:20 either.
 
+The session that hosted the run ended between 09:29 and 09:39 UTC and
+stopped it before its time-out, without a report.
+
+Third run
+---------
+
+The same command on the same files, started at 09:41 UTC on 21 December
+with only the base GDS's run beside it. The rule decks started at 10:01.
+For the first 90 minutes, hand runs of the latch-up logic and of the own
+deck (``drc-03-latchup-own-deck``) took four to eight further cores; from
+11:18 the own deck's sign-off runs (``drc`` only) of the 105 MHz and base
+configurations ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule deck
+     - rules
+     - ended (UTC)
+     - markers
+   * - extra1, extra2
+     - LU.a, LU.d (latch-up)
+     - 10:32, 10:33
+     - 0, 0
+   * - extra5
+     - metal rules (M1.c and on)
+     - 10:56
+     - 0
+   * - extra3
+     - LU.d1 (latch-up)
+     - 10:59
+     - 0
+   * - wells, front, back
+     - the main rules' decks
+     - 11:09, 11:15, 11:22
+     - 0, 0, 0
+   * - extra0
+     - front-end and fill rules (NW, PWB, NBL, Act, AFil and on)
+     - running at 12:25
+     - not known
+   * - extra4
+     - LU.c, LU.c1 (latch-up)
+     - running at 12:25
+     - not known
+
+The deck times repeat the second run's to within five minutes. The run was
+left going when this record was written; the time-out of its LU.c and LU.c1
+deck falls at 16:01.

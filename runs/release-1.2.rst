@@ -219,7 +219,9 @@ written. On the 105 MHz GDS, 7 of the 9 rule decks ended with no marker
 extra4 were still running. On the base GDS, 6 of 9 decks ended with no
 marker in a first run, which was stopped for memory, as were two later
 ones. Later runs of the same GDS files, alone on the machine, are recorded
-in the same two records.
+in the same two records. The deck of LU.c and LU.c1 never ended in them;
+the own deck that stands in for those two rules, added after this release, is
+recorded in ``drc-03-latchup-own-deck``.
 
 Not checked
 -----------
