@@ -19,9 +19,9 @@ time-out of 6 hours that ``signoff/azores_mv_drc.toml`` sets. The other
 eight decks ended with no marker. ``tb/pending`` holds this as a
 ``tool:`` row.
 
-To find where the time goes, the deck that the command writes for the two
-rules was run by hand, outside the command, with the time of each step
-printed, on three parts of the 105 MHz GDS (front-end layers only, written
+To find where the time goes, a scratch copy of the deck that the command
+writes for the two rules, with the time of each step printed, was run by
+hand, outside the command, on three parts of the 105 MHz GDS (front-end layers only, written
 by a short script into a scratch folder):
 
 .. list-table::
@@ -160,7 +160,8 @@ PARTIAL``, as ``--only`` gives. The sign-off command notes that the SRAM
 macros are black boxes to its decks; the own deck reads the GDS it is given
 and judges the drawn SRAM cells.
 
-A first version that read the whole layout in tiles, SRAM cells too, had
-not finished its layer classes after 15 minutes on four threads (the
-boolean steps on the 26 million Activ shapes of the SRAM arrays) and was
-stopped; judging each SRAM cell once took 5 minutes for both.
+Two first versions read the whole layout in tiles, SRAM cells too. On the
+105 MHz GDS with four threads they were stopped after 26 and 15 minutes,
+the second before it had finished its layer classes (the boolean steps on
+the 26 million Activ shapes of the SRAM arrays). Judging each SRAM cell
+once instead took 5 minutes for both cells.
