@@ -37,6 +37,5 @@ sdc = ["constraints/shift.sdc"]
 [decks]
 extra_rules = true
 # The own deck for LU.c and LU.c1 stands in for the kit's deck of these two
-# rules, which has not ended within its time-out on this die
-# (tb/pending).
+# rules, which has not ended in over five hours on this die (tb/pending).
 own = ["signoff/lu_abutted_ties.drc"]

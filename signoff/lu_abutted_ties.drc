@@ -6,9 +6,9 @@
 #   LU.c1  Max. extension of an abutted substrate tie beyond Cont = 6.00 um
 #
 # It stands in for the sign-off command's run of these two rules, which on
-# this 14.5 mm2 die runs flat on one core and has not ended within its
-# time-out (README, "Sign-off status", and tb/pending). It is written
-# for this project.
+# this 14.5 mm2 die runs flat on one core and has not ended in over five
+# hours, past the command's 3-hour deck time-out (README, "Sign-off status",
+# and tb/pending). It is written for this project.
 #
 # Inputs, as the sign-off command passes them to an own deck:
 #   -rd input=GDS -rd report=LYRDB -rd top_cell=NAME
