@@ -145,6 +145,7 @@ configurations ran beside it.
      - running at 12:25
      - not known
 
-The deck times repeat the second run's to within five minutes. The run was
-left going when this record was written; the time-out of its LU.c and LU.c1
-deck falls at 16:01.
+The deck times repeat the second run's to within five minutes. The session
+that hosted the run ended between 12:25 and 12:39 UTC and its machine was
+shut down, which stopped the run before its LU.c and LU.c1 deck's time-out
+(16:01), without a report: extra0 and extra4 were not seen to end.
