@@ -165,3 +165,56 @@ Two first versions read the whole layout in tiles, SRAM cells too. On the
 the second before it had finished its layer classes (the boolean steps on
 the 26 million Activ shapes of the SRAM arrays). Judging each SRAM cell
 once instead took 5 minutes for both cells.
+
+On the rebuilt GDS, all three configurations
+--------------------------------------------
+
+On 21 December the machine was replaced and the build folder started
+empty. ``make eco-r105`` and ``make eco eco-equiv`` at commit ``650d253``
+rebuilt the three layouts from the committed files (9 min 29 s and 48 s);
+their figures equal the release run's (496,054 and 496,043 instances in the
+base and 105 MHz GDS; ECO rounds of 26 and 3 resized cells, 9 and 1 moved,
+63 and 7 nets rerouted). The GDS files differ from the release's in their
+header dates, so their sha256 differ: base ``ff119f65...``, 105 MHz
+``c861d556...``, raised ``b994afc7...``. The raised revision's DEF is the
+base's byte for byte (``c072cdb5...``). The sign-off command was version
+1.6d.
+
+The own deck then ran three times inside the sign-off command: as the own
+deck of the extra-rules runs of the base and 105 MHz GDS (``drc-01``,
+``drc-02``, fourth and sixth runs), and in a ``drc``-only run of the raised
+revision's configuration::
+
+   signoff run signoff/azores_mv_r90.toml --only drc --out build/signoff/lu-r90
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - deck ran (UTC)
+     - LU.c
+     - LU.c1
+     - macro_clearance
+   * - base (extra-rules run)
+     - 13:03 to 13:23, 20 min
+     - 0
+     - 0
+     - 0
+   * - 105 MHz (extra-rules run)
+     - 13:03 to 13:23, 20 min
+     - 0
+     - 0
+     - 0
+   * - raised (``drc``-only run)
+     - 14:57 to 15:12, 15 min
+     - 0
+     - 0
+     - 0
+
+The counts in each log equal those of the first two runs above (rest:
+1,521 abutted NWell tie parts with 70,172 serving contacts on the base and
+raised GDS and 70,190 on the 105 MHz GDS; 5,041 substrate tie parts with
+19,102). The raised revision's ``drc`` check passed with 4 of 4 items
+(``own/lu_abutted_ties`` "3 rules ran", the GDS held to the database, the
+kit's main rules with 0 markers) in 3,031 s, verdict ``SIGNOFF PARTIAL`` as
+``--only`` gives, with the two extra-rules runs beside it.
