@@ -149,3 +149,58 @@ The deck times repeat the second run's to within five minutes. The session
 that hosted the run ended between 12:25 and 12:39 UTC and its machine was
 shut down, which stopped the run before its LU.c and LU.c1 deck's time-out
 (16:01), without a report: extra0 and extra4 were not seen to end.
+
+Sixth run
+---------
+
+The same command, tried again on 21 December with version 1.6d of the
+sign-off command, on the base GDS rebuilt from the committed files on a
+replaced machine (commit ``650d253``; ``drc-03-latchup-own-deck``, section
+on the rebuilt GDS; sha256 ``ff119f65...``), copied with its DEF to
+``build/drc_inputs/base``. It started at 13:03 UTC with the 105 MHz
+GDS's run beside it, and from 14:57 a ``drc``-only run of the raised
+revision's configuration. This version runs the own deck first (13:03 to
+13:23, no marker) and then starts the LU.c and LU.c1 deck first of the
+kit's decks, at 13:40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule deck
+     - rules
+     - ended (UTC)
+     - markers
+   * - own0
+     - own deck: LU.c, LU.c1, macro_clearance
+     - 13:23
+     - 0, 0, 0
+   * - extra1, extra2
+     - LU.a, LU.d (latch-up)
+     - 14:11, 14:12
+     - 0, 0
+   * - extra5
+     - metal rules (M1.c and on)
+     - 14:29
+     - 0
+   * - extra3
+     - LU.d1 (latch-up)
+     - 14:31
+     - 0
+   * - wells, front, back
+     - the main rules' decks
+     - 14:40, 14:46, 14:52
+     - 0, 0, 0
+   * - extra0
+     - front-end and fill rules (NW, PWB, NBL, Act, AFil and on)
+     - 16:53, after 3 h 13 min
+     - 0
+   * - extra4
+     - LU.c, LU.c1 (latch-up)
+     - not ended at 17:49, after 4 h 09 min
+     - not known
+
+The LU.c and LU.c1 deck again held 3.2 GB on one core throughout, and a
+stack trace taken at 16:57 showed it inside one flat interaction step of
+the layout processor, as in the second run. So the retry has given no
+verdict either. The run was left going when this record was written; its
+time-out falls at 19:40.
