@@ -95,7 +95,7 @@ reason = "read data and return tag, stable while the core acknowledge is high; r
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement, clock leaf by clock leaf in strips along x"
 
 # block share of the IR-drop limit, the chip grid takes the rest
 [[goal]]
@@ -109,10 +109,16 @@ what = "unread_input"
 names = ["reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register map has no field above bit 24, so these write-data bits are read by nothing"
 
-# The RTL reader flattens line_input's per-flow state arrays into one index
-# (chroma_phase[81]) where the netlist keeps both (chroma_phase[0][0]), so the
-# registers can't be paired by name. The flow's equivalence check proves the
-# placed netlist equal to the RTL with these registers included.
+# The RTL reader names the flops of the per-flow frame state after the
+# flattened arrays that they drive (g_flow[10].held_chroma_phase[1] becomes
+# chroma_phase[9]), while the netlist keeps the generate block's names. The
+# per-flow luma phase and row pair by name, and so does every other register
+# of the line input.
 [[retimed]]
-registers = ["u_line_input.*"]
-reason = "per-flow state arrays carry two indexes in the netlist and one in the RTL reader, so they pair by no name; the flow's own equivalence proof covers them"
+registers = ["u_line_input.g_flow*.held_state*", "u_line_input.g_flow*.held_chroma_phase*", "u_line_input.g_flow*.held_chroma_row*", "u_line_input.g_flow*.held_first*", "u_line_input.g_flow*.held_buffer*"]
+reason = "the RTL reader names these 204 flops after the flattened arrays frame_state, chroma_phase, chroma_row, frame_first and frame_buffer that they drive, and the netlist after the generate block, so they pair by no name; the flow's own equivalence proof covers them"
+
+# frame_field pairs by name, but it loads under the flow states above.
+[[retimed]]
+registers = ["u_line_input.frame_field*"]
+reason = "loaded under the per-flow frame states of the entry above, which pair by no name; compared on its own, the random runs reported it different in their fifth and sixth cycles, which the flow's equivalence proof from reset rules out for every reachable state"
