@@ -178,14 +178,6 @@ chip drives the pins with its own cells and times those itself.
      - 0.805 / 0.516 / 0.345 ns (port skew 0.025 ns slow)
      - same
      - same
-   * - scan chains 0 to 7 (``clk_core``)
-     - 1,031 or 1,032 flops each
-     - same
-     - same
-   * - scan chain 8 (``clk_reg``)
-     - 91 flops
-     - same
-     - same
 
 The clock insertion delay is the mean arrival of the clock at the block's
 port registers, measured from the clock pin, at which the port budgets of
@@ -199,7 +191,8 @@ registers to the new arrivals before you take release 1.1.
 
 The 105 MHz revision's timing ECO changed no clock-tree cell, so its clock
 arrives at the port registers exactly as in the other two. The scan chains
-are the same in all three revisions. Chains 0 to 7 run on
+are the same in all three revisions, with the lengths that the Azores-MV
+design plan gives in section Scan. Chains 0 to 7 run on
 ``clk_core`` from ``scan_in[k]`` to ``scan_out[k]``, and chain 8 runs on
 ``clk_reg`` from ``scan_in[8]`` to ``scan_out[8]``.
 

@@ -176,7 +176,10 @@ is transferred. The encoder can hold ``out_ready`` low for any time.
 
 The mosaic is 384 pixels by 162 lines. A line is 192 words, and a frame is
 162 lines. Frames follow one another with no gap. ``out_sof`` is high on the
-first word of each frame and ``out_eol`` on the last word of each line.
+first word of each frame and ``out_eol`` on the last word of each line. From
+the first word after a core reset, ``out_valid`` stays high until the next
+core reset, so while ``out_ready`` is high a word is transferred in every
+cycle and a frame takes 31,104 ``clk_core`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -209,9 +212,30 @@ The block takes a request when it sees ``reg_req`` high, ``reg_ack`` low and
 the core side idle. It takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` into a
 request register at that edge and keeps them there until the core side has
 finished the access, whatever happens on the port meanwhile. The access itself
-is made in the core domain, so an access takes about 10 ``clk_reg`` cycles,
-depending on the two clocks. Register writes and reads take effect in the
-order in which they are acknowledged.
+is made in the core domain, behind a two-flop synchronizer each way. At the
+rated clocks ``reg_ack`` rises at most 7 ``clk_reg`` cycles after the edge
+that takes the request, and falls at the first edge that sees ``reg_req`` low.
+Register writes and reads take effect in the order in which they are
+acknowledged.
+
+The core side is busy:
+
+- until the fifth ``clk_reg`` edge after ``reg_ack`` rose, so a request that
+  you raise as soon as ``reg_ack`` is low waits up to 3 cycles, and
+  ``reg_ack`` rises at most 10 cycles after the first edge that sees it.
+- from the third ``clk_reg`` edge after ``rst_core_n`` falls until the seventh
+  after it rises, while the core is in reset and its link is flushed. At
+  105 MHz the flush can last until the tenth edge, when the core makes an
+  access again after a short reset (see Resets). ``reg_ack`` rises for a
+  request that waits, or for an access that the reset met, by the fifteenth
+  edge after ``rst_core_n`` rises, and by the seventeenth at 105 MHz.
+- while it finishes an access that a register reset abandoned, for up to 12
+  cycles after the edge that took that access.
+
+Each synchronizer that resolves one edge late adds up to a cycle to these
+counts, except after a core reset, where one late synchronizer can delay
+``reg_ack`` to the nineteenth edge after ``rst_core_n`` rises. The counts
+from a reset pin grow by one when the pin changes just before an edge.
 
 Once ``reg_ack`` has risen, the access is complete. ``reg_ack`` and
 ``reg_rdata`` then hold until ``reg_req`` falls, even through a core
@@ -328,16 +352,32 @@ D = floor((``LUMA_TAPS`` - 1) / 2), and ``CHROMA_COEF[ph][1]`` = 256 - 32 ph and
 ``CHROMA_COEF[ph][2]`` = 32 ph. All other coefficients are 0.
 
 ``STATUS`` bits are set by the events below and cleared by writing 1 to them.
-An event in the same cycle as the clearing write leaves its bit set.
+A bit is set one ``clk_core`` cycle after the beat that causes it leaves the
+input registers (see When settings take effect): the first beat of the burst for
+``BAD_FLOW``, ``FRAME_CUT`` and ``FRAME_DROP``, beat ``LINE_BEATS`` (counted
+from 0) for ``LONG_LINE`` and the ``in_eol`` beat for ``SHORT_LINE``. That is
+2 cycles after the beat is transferred under the conditions of Input link,
+and at most 192 cycles after it in any case. An event in the same cycle as
+the clearing write leaves its bit set.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``LINE_BEATS``, ``HSTEP``, ``HOFFSET``, ``FLOW_CTRL`` and ``VINC`` are read
-  when the first beat of a burst reaches the filter, so a write changes the
-  lines that start after it.
+- ``LINE_BEATS``, ``FLOW_CTRL`` and ``VINC`` are read when the first beat of
+  a burst leaves the block's input registers, and the frame rules of Frames
+  and lines are applied at that moment. A beat leaves the input registers at
+  the ``clk_core`` edge after its transfer under the conditions of Input
+  link, and at most 191 cycles after its transfer in any case. ``HSTEP`` and
+  ``HOFFSET`` are read when the filter takes that beat, one cycle later, or
+  for a line of one beat up to 96 cycles later, once the filter has made the
+  outputs of the line before. A write changes the lines that start after it.
 - ``TILE``, the three colours and ``OVERLAY`` are read at the start of each
-  mosaic frame, before its first word.
+  mosaic frame. The compositor starts a frame once it has issued the last
+  word of the frame before, when 11 or 12 words of that frame are still to
+  be transferred at the output. The new frame's first word is offered at
+  least 10 cycles later, and exactly 10 while ``out_ready`` stays high, so a
+  write that is acknowledged before the 13th-last word of a frame is
+  transferred reaches the next frame.
 - Coefficients are read while the filter works. A line that is filtered while
   a coefficient changes can use the old or the new value at each output. Change
   coefficients while the flows that use them are disabled or between frames.
@@ -403,7 +443,9 @@ consults:
 
 - A burst with ``in_flow`` of 12 to 15 is taken and dropped whole, and sets
   ``BAD_FLOW``.
-- A burst of a flow whose ``FLOW_CTRL.ENABLE`` is 0 is taken and dropped.
+- A burst of a flow whose ``FLOW_CTRL.ENABLE`` is 0 is taken and dropped,
+  and changes no frame state, even with ``in_sof``, so a frame in progress
+  goes on when the flow is enabled again.
 - A burst with ``in_sof`` starts a new frame of the flow. When
   ``FLOW_CTRL.FIELD`` is 2 or 3, a burst whose ``in_field`` differs from the
   field of the flow's current frame starts a new frame as well, once the flow
@@ -424,10 +466,13 @@ An interlaced flow sends the lines of one field, then those of the other, with
 ``in_sof`` on the first line of the frame only. With ``FIELD`` at 0 or 1 the
 tile is made from the lines of one field. With ``FIELD`` at 2 or 3 each field
 makes a complete tile from its own lines, counted from the field's first line,
-and the tiles of the two fields are shown in turn. For 576 active lines (288 a
+and the tiles of the two fields are shown in turn if each field starts after
+the tile of the field before has been shown. For 576 active lines (288 a
 field), ``VINC`` = 0x00180030 fills the 54 luma and 27 chroma rows exactly with
 the 288 lines of each field. The tile of the first field is complete at its
-last line and is handed over while the second field fills the other buffer.
+last line and is handed over at the next mosaic frame start. The second field
+fills the other buffer if its first line comes after that start, and is
+otherwise dropped whole, as at any frame start.
 
 A burst of more than ``LINE_BEATS`` beats sets ``LONG_LINE``, and its beats
 past ``LINE_BEATS`` are dropped. A burst of fewer beats sets ``SHORT_LINE``
@@ -446,17 +491,23 @@ chroma rows 0 to 26 at 648 + 12 r + k, with k from 0 to 11. Byte i of word k
 
 A frame is written into the buffer that is not shown. When its tile is
 complete and its last word has reached the bank, the buffer waits to be shown.
-At the start of the next mosaic frame the compositor shows it, and the other
-buffer is free again. A tile is shown whole or not at all, and a tile that was
-shown stays shown until a newer complete tile replaces it.
+Count from the transfer of the beat that carries the last sample used by
+output pixel 95 in the line that completes the tile, or of that line's last
+beat within ``LINE_BEATS`` if the line ends first. The buffer waits within 22
+cycles of that beat under the conditions of Input link, and within 402 cycles
+in any case, so a tile can wait before its last line has ended. The first
+mosaic frame that starts 2 or more cycles after the buffer waits shows it, and
+the other buffer is free again. A tile is shown whole or not at all, and a
+tile that was shown stays shown until a newer complete tile replaces it.
 
 Each flow has a ``TILE_VALID`` bit, cleared by a core reset and set when its
 first tile is shown. Until then the compositor reads nothing from the bank
 and draws the background colour in its place.
 
-Whether a frame whose first line arrives within 32 cycles of a mosaic frame
-start is dropped or filled is free: the block may treat the waiting tile as
-shown or not yet shown.
+Whether a frame whose first beat leaves the input registers (see When
+settings take effect) within 32 cycles of a mosaic frame start is dropped or
+filled is free: the block may treat the waiting tile as shown or not yet
+shown.
 
 Mosaic and overlays
 -------------------
@@ -497,26 +548,32 @@ A core reset (``rst_core_n`` low):
   the second ``clk_core`` rising edge after ``rst_core_n`` falls. The logic
   behind them enters reset one cycle later, at the third edge, so no beat or
   word is transferred while it is in reset. Beats and words transferred before
-  the ports close are lost with the rest of the video state.
+  the ports close are lost with the rest of the video state. The first beat
+  transferred after the reset is taken as the first beat of a burst, and its
+  ``in_flow``, ``in_sof`` and ``in_field`` are read.
 - returns every register to its default, clears every ``TILE_VALID``, and
   drops every frame in progress. Each flow waits for its next ``in_sof``. The
   first mosaic frame after the reset starts with ``out_sof`` and shows the
   background at every position until each flow's first tile is shown.
 - ends at the fifth ``clk_core`` rising edge after ``rst_core_n`` rises. The
   logic leaves reset and ``in_ready`` rises at that edge, so the first beat
-  can be transferred at the sixth.
+  can be transferred at the sixth. The first word, with ``out_sof``, is
+  offered at the eleventh edge after the reset ends.
 - lets a register access that is not yet acknowledged finish in one of two
   ways. If the core finished it before entering reset, ``reg_ack`` can still
-  rise for it, and a write is then undone by the reset. Otherwise the access
-  is made again after the reset ends, against the default register values,
-  and then acknowledged. After a core reset the access can be made twice,
-  with the same address and data, before ``reg_ack`` rises. With both
-  synchronizers resolving on their first edge this takes a reset that falls
-  between a ``clk_reg`` edge and a ``clk_core`` edge that follows it within
-  about 2 ns, but a synchronizer that resolves one edge late widens that
-  window to about one ``clk_core`` cycle. A write then lands with its own value, but a write of
-  ones to ``STATUS`` also clears a flag that was set between the two.
-  ``reg_ack`` rises for no other access while the core is in reset.
+  rise for it, and a write is then undone by the reset. At 105 MHz, after a
+  pulse shorter than about 1.9 ns, ``reg_ack`` can rise for it after the core
+  has left reset. Otherwise the access is made again after the reset ends,
+  against the default register values, and then acknowledged. After a core
+  reset the access can be made twice, with the same address and data, before
+  ``reg_ack`` rises. With every synchronizer resolving on its first edge this
+  takes a reset pulse that lies within 60 - 5 Tc ns after a ``clk_reg`` edge,
+  where Tc is the ``clk_core`` period (2.2 ns at 86.5 MHz, 4.4 ns at 90 MHz
+  and 12.4 ns at 105 MHz), and a synchronizer that resolves one edge late
+  widens that window by one ``clk_core`` cycle. A write then lands with its
+  own value, but a write of ones to ``STATUS`` also clears a flag that was set
+  between the two. ``reg_ack`` rises for no other access while the core is in
+  reset.
 - leaves an access whose ``reg_ack`` is already high complete. ``reg_ack`` and
   ``reg_rdata`` hold until ``reg_req`` falls, and the access is not made
   again, so its register keeps the default that the reset gave it.
@@ -527,14 +584,18 @@ A register-domain reset (``rst_reg_n`` low):
   falls and abandons the access in progress. The block finishes that access
   in the core domain with the address and data that it took, so an abandoned
   write lands in its own register with its own data, and an abandoned read
-  returns nothing.
+  returns nothing. A request that the block has not taken by the second
+  ``clk_reg`` edge after ``rst_reg_n`` falls is never made. If a core reset
+  overlaps the register reset, the block forgets an access that was not yet
+  acknowledged and does not make it again after the resets.
 - changes no register and no video state.
 - ends at the fifth ``clk_reg`` rising edge after ``rst_reg_n`` rises. The
   block then takes the next request once the core side has finished the
   abandoned access. A request that you raise in the first cycle after the
-  reset ends is served normally. Keep ``reg_req`` low from the fall of
-  ``rst_reg_n`` to the end of the reset, because ``reg_ack`` can still rise
-  for the abandoned access in the first two cycles.
+  reset ends is taken by the fourteenth edge after ``rst_reg_n`` rises, and
+  ``reg_ack`` rises for it by the twenty-first. Keep ``reg_req`` low from the
+  fall of ``rst_reg_n`` to the end of the reset, because ``reg_ack`` can still
+  rise for the abandoned access in the first two cycles.
 
 Scan and test
 -------------

@@ -733,9 +733,10 @@ case differs from the generator's output.
        frames of the model.
      -
    * - ``fields``
-     - Interlaced flows with ``FIELD`` at 0, 1, 2 and 3. With 2 or 3 each
-       field fills a tile of its own and the two tiles are shown in turn,
-       which ``SHOWN_BUFFER`` confirms. A field change while the first
+     - Interlaced flows with ``FIELD`` at 0, 1, 2 and 3. The second field
+       is sent once the first field's tile is shown. With 2 or 3 each field
+       fills a tile of its own and the two tiles are shown in turn, which
+       ``SHOWN_BUFFER`` confirms. A field change while the first
        field's tile is still filling abandons that tile.
      - DR-10
 
@@ -1072,8 +1073,10 @@ Scan
 After the floorplan every flop is swapped for its scan twin under the same
 name (for example ``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``), with its scan
 enable on ``scan_en``. After the first global placement the ``clk_core`` flops
-are split along x into 8 spans of equal count, and each span is walked in
-20 um strips, every other strip backwards. The ``clk_reg`` flops form chain 8.
+are split along x into 8 spans of equal count. Each span is walked one clock
+leaf after another, the leaves in the order of their middles along x, and
+each leaf in 20 um strips, every other strip backwards. The ``clk_reg`` flops
+form chain 8.
 No chain ends on a flop that loads a port, a constant or another clock's flop,
 so no chain ends on a synchronizer's first stage. Each chain ends in a buffer
 on its ``scan_out`` port. The clock gates take ``scan_en`` on their test
@@ -1087,10 +1090,10 @@ enable.
      - length (flops)
    * - 0 to 7
      - ``clk_core``
-     - 1029 or 1030 (8239 in all)
+     - 1031 or 1032 (8254 in all)
    * - 8
      - ``clk_reg``
-     - 82
+     - 91
 
 Chain lengths are written to ``build/flow/reports/scan_chains.txt`` and the
 flop order to ``scan_order.txt`` at each placement.
