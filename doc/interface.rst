@@ -22,7 +22,8 @@ Ports
    * - ``clk_core``
      - in
      - 
-     - core clock, 86.5 MHz (base) or 90 MHz (raised revision)
+     - core clock, 86.5 MHz (base), 90 MHz (raised revision) or 105 MHz
+       (105 MHz revision)
    * - ``rst_core_n``
      - in
      - async
@@ -212,30 +213,29 @@ The block takes a request when it sees ``reg_req`` high, ``reg_ack`` low and
 the core side idle. It takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` into a
 request register at that edge and keeps them there until the core side has
 finished the access, whatever happens on the port meanwhile. The access itself
-is made in the core domain, behind a two-flop synchronizer each way. At the
-rated clocks ``reg_ack`` rises at most 7 ``clk_reg`` cycles after the edge
-that takes the request, and falls at the first edge that sees ``reg_req`` low.
-Register writes and reads take effect in the order in which they are
-acknowledged.
+is made in the core domain, behind a two-flop synchronizer each way. With
+``clk_reg`` at 50 MHz and ``clk_core`` at any of its three rates, ``reg_ack``
+rises at most 7 ``clk_reg`` cycles after the edge that takes the request, and
+falls at the first edge that sees ``reg_req`` low. These counts, and those
+below, hold when every synchronizer resolves on its first edge, and each one
+that resolves an edge late adds up to a cycle. Register writes and reads take
+effect in the order in which they are acknowledged.
 
-The core side is busy:
+The core side is busy, and the block takes no request:
 
-- until the fifth ``clk_reg`` edge after ``reg_ack`` rose, so a request that
-  you raise as soon as ``reg_ack`` is low waits up to 3 cycles, and
+- before the fifth ``clk_reg`` edge after ``reg_ack`` rose. A request that you
+  raise as soon as ``reg_ack`` is low therefore waits up to 3 cycles, and
   ``reg_ack`` rises at most 10 cycles after the first edge that sees it.
-- from the third ``clk_reg`` edge after ``rst_core_n`` falls until the seventh
-  after it rises, while the core is in reset and its link is flushed. At
-  105 MHz the flush can last until the tenth edge, when the core makes an
-  access again after a short reset (see Resets). ``reg_ack`` rises for a
-  request that waits, or for an access that the reset met, by the fifteenth
-  edge after ``rst_core_n`` rises, and by the seventeenth at 105 MHz.
-- while it finishes an access that a register reset abandoned, for up to 12
-  cycles after the edge that took that access.
-
-Each synchronizer that resolves one edge late adds up to a cycle to these
-counts, except after a core reset, where one late synchronizer can delay
-``reg_ack`` to the nineteenth edge after ``rst_core_n`` rises. The counts
-from a reset pin grow by one when the pin changes just before an edge.
+- from the third ``clk_reg`` edge after ``rst_core_n`` falls to the seventh
+  edge after it rises. The block takes a request again from the eighth edge,
+  or at 105 MHz from the eleventh when a short reset lets the core make an
+  access twice (see Resets). ``reg_ack`` rises for a request that waits, or
+  for an access that the reset met, by the fifteenth edge after
+  ``rst_core_n`` rises, or by the seventeenth at 105 MHz. One synchronizer
+  that resolves late can delay it to the nineteenth edge, and several can
+  delay it further.
+- before the twelfth edge after the one that took an access that a register
+  reset abandoned.
 
 Once ``reg_ack`` has risen, the access is complete. ``reg_ack`` and
 ``reg_rdata`` then hold until ``reg_req`` falls, even through a core
@@ -353,12 +353,12 @@ D = floor((``LUMA_TAPS`` - 1) / 2), and ``CHROMA_COEF[ph][1]`` = 256 - 32 ph and
 
 ``STATUS`` bits are set by the events below and cleared by writing 1 to them.
 A bit is set one ``clk_core`` cycle after the beat that causes it leaves the
-input registers (see When settings take effect): the first beat of the burst for
-``BAD_FLOW``, ``FRAME_CUT`` and ``FRAME_DROP``, beat ``LINE_BEATS`` (counted
-from 0) for ``LONG_LINE`` and the ``in_eol`` beat for ``SHORT_LINE``. That is
-2 cycles after the beat is transferred under the conditions of Input link,
-and at most 192 cycles after it in any case. An event in the same cycle as
-the clearing write leaves its bit set.
+input registers (see When settings take effect): the first beat of the burst
+for ``BAD_FLOW``, ``FRAME_CUT`` and ``FRAME_DROP``, the first beat past
+``LINE_BEATS`` for ``LONG_LINE`` and the ``in_eol`` beat for ``SHORT_LINE``.
+That is 2 cycles after the beat is transferred under the conditions of Input
+link, and at most 192 cycles after it in any case. An event in the same cycle
+as the clearing write leaves its bit set.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,9 +372,8 @@ When settings take effect
   for a line of one beat up to 96 cycles later, once the filter has made the
   outputs of the line before. A write changes the lines that start after it.
 - ``TILE``, the three colours and ``OVERLAY`` are read at the start of each
-  mosaic frame. The compositor starts a frame once it has issued the last
-  word of the frame before, when 11 or 12 words of that frame are still to
-  be transferred at the output. The new frame's first word is offered at
+  mosaic frame. A mosaic frame starts when 11 or 12 words of the frame before
+  are still to be transferred at the output, and its first word is offered at
   least 10 cycles later, and exactly 10 while ``out_ready`` stays high, so a
   write that is acknowledged before the 13th-last word of a frame is
   transferred reaches the next frame.
@@ -453,9 +452,12 @@ consults:
   the burst that started it.
 - At a frame start, if the flow's last complete tile is still waiting to be
   shown (see Tile buffers), the whole new frame is dropped up to the next
-  frame start and ``FRAME_DROP`` is set. Otherwise the phases, row counts and
-  open rows restart at 0. If the previous frame was still filling its tile,
-  that tile is abandoned, never shown, and ``FRAME_CUT`` is set.
+  frame start and ``FRAME_DROP`` is set. For this rule a tile counts as
+  waiting from the moment the first beat of the line that completes it leaves
+  the input registers (see When settings take effect). Otherwise the phases,
+  row counts and open rows restart at 0. If the previous frame was still
+  filling its tile, that tile is abandoned, never shown, and ``FRAME_CUT`` is
+  set.
 - A line is used when its frame is being filled, its tile is not yet complete
   and ``FLOW_CTRL.FIELD`` selects its ``in_field``. The ``in_sof`` of a line
   of an unselected field still starts the frame.
@@ -468,11 +470,11 @@ tile is made from the lines of one field. With ``FIELD`` at 2 or 3 each field
 makes a complete tile from its own lines, counted from the field's first line,
 and the tiles of the two fields are shown in turn if each field starts after
 the tile of the field before has been shown. For 576 active lines (288 a
-field), ``VINC`` = 0x00180030 fills the 54 luma and 27 chroma rows exactly with
-the 288 lines of each field. The tile of the first field is complete at its
-last line and is handed over at the next mosaic frame start. The second field
-fills the other buffer if its first line comes after that start, and is
-otherwise dropped whole, as at any frame start.
+field), ``VINC`` = 0x00180030 fills the 54 luma and 27 chroma rows exactly
+with the 288 lines of each field. The tile of the first field is complete at
+its last line and is shown from the first mosaic frame start after it waits
+(see Tile buffers). The second field fills the other buffer if its first line
+comes after that start, and is otherwise dropped whole, as at any frame start.
 
 A burst of more than ``LINE_BEATS`` beats sets ``LONG_LINE``, and its beats
 past ``LINE_BEATS`` are dropped. A burst of fewer beats sets ``SHORT_LINE``
@@ -561,19 +563,18 @@ A core reset (``rst_core_n`` low):
   offered at the eleventh edge after the reset ends.
 - lets a register access that is not yet acknowledged finish in one of two
   ways. If the core finished it before entering reset, ``reg_ack`` can still
-  rise for it, and a write is then undone by the reset. At 105 MHz, after a
-  pulse shorter than about 1.9 ns, ``reg_ack`` can rise for it after the core
-  has left reset. Otherwise the access is made again after the reset ends,
-  against the default register values, and then acknowledged. After a core
-  reset the access can be made twice, with the same address and data, before
-  ``reg_ack`` rises. With every synchronizer resolving on its first edge this
-  takes a reset pulse that lies within 60 - 5 Tc ns after a ``clk_reg`` edge,
-  where Tc is the ``clk_core`` period (2.2 ns at 86.5 MHz, 4.4 ns at 90 MHz
-  and 12.4 ns at 105 MHz), and a synchronizer that resolves one edge late
-  widens that window by one ``clk_core`` cycle. A write then lands with its
-  own value, but a write of ones to ``STATUS`` also clears a flag that was set
-  between the two. ``reg_ack`` rises for no other access while the core is in
-  reset.
+  rise for it, up to the second ``clk_reg`` edge after ``rst_core_n`` falls,
+  and a write is then undone by the reset. Otherwise the access is made again
+  after the reset ends, against the default register values, and then
+  acknowledged. After a core reset the access can be made twice, with the same
+  address and data, before ``reg_ack`` rises. With every synchronizer
+  resolving on its first edge this takes a reset pulse that lies within 60 - 5
+  Tc ns after a ``clk_reg`` edge, where Tc is the ``clk_core`` period. The
+  window is 2.2 ns at 86.5 MHz, 4.4 ns at 90 MHz and 12.4 ns at 105 MHz, and a
+  synchronizer that resolves one edge late widens it by one ``clk_core``
+  cycle. A write then lands with its own value, but a write of ones to
+  ``STATUS`` also clears a flag that was set between the two. ``reg_ack``
+  rises for no other access while the core is in reset.
 - leaves an access whose ``reg_ack`` is already high complete. ``reg_ack`` and
   ``reg_rdata`` hold until ``reg_req`` falls, and the access is not made
   again, so its register keeps the default that the reset gave it.
@@ -581,13 +582,16 @@ A core reset (``rst_core_n`` low):
 A register-domain reset (``rst_reg_n`` low):
 
 - lowers ``reg_ack`` at the third ``clk_reg`` rising edge after ``rst_reg_n``
-  falls and abandons the access in progress. The block finishes that access
-  in the core domain with the address and data that it took, so an abandoned
+  falls and abandons the access in progress. The block finishes that access in
+  the core domain with the address and data that it took, so an abandoned
   write lands in its own register with its own data, and an abandoned read
   returns nothing. A request that the block has not taken by the second
   ``clk_reg`` edge after ``rst_reg_n`` falls is never made. If a core reset
-  overlaps the register reset, the block forgets an access that was not yet
-  acknowledged and does not make it again after the resets.
+  starts before the third ``clk_reg`` edge after ``rst_reg_n`` rises and ends
+  after ``rst_reg_n`` falls, the block forgets an access that was not yet
+  acknowledged and does not make it again after the core reset, though a core
+  reset pulse within the window given above can still let the core make it
+  once.
 - changes no register and no video state.
 - ends at the fifth ``clk_reg`` rising edge after ``rst_reg_n`` rises. The
   block then takes the next request once the core side has finished the
@@ -627,7 +631,11 @@ Resources that requests share
      - as in When settings take effect
    * - ``STATUS`` event and clearing write in one cycle
      - the bit stays set
-   * - a complete tile waiting and a mosaic frame start in one cycle
+   * - a tile that starts to wait and a mosaic frame start
+     - the frame shows the tile if it waits 2 or more cycles before the
+       start, as in Tile buffers
+   * - a flow's frame start and a mosaic frame start that shows its waiting
+       tile
      - free within 32 cycles, as in Tile buffers
    * - two mosaic positions showing one flow
      - both show the same buffer in that frame
