@@ -204,3 +204,50 @@ stack trace taken at 16:57 showed it inside one flat interaction step of
 the layout processor, as in the second run. So the retry has given no
 verdict either. The run was left going when this record was written; its
 time-out falls at 19:40.
+
+Seventh run
+-----------
+
+The same command, tried again on 22 December with version 1.6d, on the base
+GDS rebuilt from the committed files at ``19f524f`` on another replaced
+machine. Its DEF equals the release's (sha256 ``c072cdb5...``), and its GDS
+(``752ea967...``) differs from the sixth run's only in the header dates. It
+started at 23:56 UTC on 21 December, with ``rtl``-only sign-off runs and
+simulations beside it for the first hour and a half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule deck
+     - rules
+     - ended (UTC)
+     - markers
+   * - own0
+     - own deck: LU.c, LU.c1, macro_clearance
+     - 00:13
+     - 0, 0, 0
+   * - extra1, extra2
+     - LU.a, LU.d (latch-up)
+     - 01:01, 01:00
+     - 0, 0
+   * - extra5, extra3
+     - metal rules, LU.d1
+     - 01:20, 01:21
+     - 0, 0
+   * - wells, front, back
+     - the main rules' decks
+     - 01:32, 01:34, 01:46
+     - 0, 0, 0
+   * - extra0
+     - front-end and fill rules
+     - 03:49, after 3 h 13 min
+     - 0
+   * - extra4
+     - LU.c, LU.c1 (latch-up)
+     - not ended at 04:08, after 3 h 32 min
+     - not known
+
+The kit's decks started at 00:36. The LU.c and LU.c1 deck held 3.2 GB on one
+core throughout, as in every earlier run, so this retry gives no verdict
+either. The run was left going when this record was written, and the end of
+the session will stop it before its time-out at 06:36.
