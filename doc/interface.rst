@@ -217,25 +217,39 @@ is made in the core domain, behind a two-flop synchronizer each way. With
 ``clk_reg`` at 50 MHz and ``clk_core`` at any of its three rates, ``reg_ack``
 rises at most 7 ``clk_reg`` cycles after the edge that takes the request, and
 falls at the first edge that sees ``reg_req`` low. These counts, and those
-below, hold when every synchronizer resolves on its first edge, and each one
-that resolves an edge late adds up to a cycle. Register writes and reads take
-effect in the order in which they are acknowledged.
+below, hold when every synchronizer resolves on its first edge. Each time a
+synchronizer resolves an edge late, a count grows by up to one cycle, except
+after a core reset, where the bound is given below. Register writes and reads
+take effect in the order in which they are acknowledged.
 
 The core side is busy, and the block takes no request:
 
-- before the fifth ``clk_reg`` edge after ``reg_ack`` rose. A request that you
-  raise as soon as ``reg_ack`` is low therefore waits up to 3 cycles, and
-  ``reg_ack`` rises at most 10 cycles after the first edge that sees it.
+- before the fifth ``clk_reg`` edge after ``reg_ack`` rose, or at 105 MHz
+  before the fourth or the fifth, depending on the clock phases. A request
+  that you raise as soon as ``reg_ack`` is low therefore waits up to 3
+  cycles, and ``reg_ack`` rises at most 10 cycles after the first edge that
+  sees it.
 - from the third ``clk_reg`` edge after ``rst_core_n`` falls to the seventh
   edge after it rises. The block takes a request again from the eighth edge,
   or at 105 MHz from the eleventh when a short reset lets the core make an
-  access twice (see Resets). ``reg_ack`` rises for a request that waits, or
-  for an access that the reset met, by the fifteenth edge after
-  ``rst_core_n`` rises, or by the seventeenth at 105 MHz. One synchronizer
-  that resolves late can delay it to the nineteenth edge, and several can
-  delay it further.
-- before the twelfth edge after the one that took an access that a register
-  reset abandoned.
+  access twice (see Resets). An access that the reset met is raised again at
+  that edge instead. ``reg_ack`` rises for a request that waits, or for an
+  access that the reset met, by the fifteenth edge after ``rst_core_n``
+  rises, or by the seventeenth at 105 MHz. With synchronizers that resolve
+  late, the block takes the request, or raises the access again, by the
+  fourteenth edge, and ``reg_ack`` rises by the twenty-second. One late
+  resolution can add four cycles here, because it can keep the link flushing
+  until the acknowledge of an access that the core makes a second time
+  arrives, and the flush then starts again.
+- before the eleventh or the twelfth edge after the one that took an access
+  that a register reset abandoned, or at 105 MHz before the tenth or the
+  eleventh, depending on the clock phases. When a core reset met that
+  access, count from the edge at which the block raised it again after the
+  reset. A request that waits for this and that a second register reset
+  abandons is made if the second ``clk_reg`` edge after ``rst_reg_n`` falls
+  is the later of the two edges or comes after it. It is never made if that
+  edge comes before the earlier one, and it may or may not be made if it is
+  the earlier one.
 
 Once ``reg_ack`` has risen, the access is complete. ``reg_ack`` and
 ``reg_rdata`` then hold until ``reg_req`` falls, even through a core
@@ -570,9 +584,9 @@ A core reset (``rst_core_n`` low):
   address and data, before ``reg_ack`` rises. With every synchronizer
   resolving on its first edge this takes a reset pulse that lies within 60 - 5
   Tc ns after a ``clk_reg`` edge, where Tc is the ``clk_core`` period. The
-  window is 2.2 ns at 86.5 MHz, 4.4 ns at 90 MHz and 12.4 ns at 105 MHz, and a
-  synchronizer that resolves one edge late widens it by one ``clk_core``
-  cycle. A write then lands with its own value, but a write of ones to
+  window is 2.2 ns at 86.5 MHz, 4.4 ns at 90 MHz and 12.4 ns at 105 MHz, and
+  each synchronizer that resolves an edge late widens it by up to one
+  ``clk_reg`` cycle. A write then lands with its own value, but a write of ones to
   ``STATUS`` also clears a flag that was set between the two. ``reg_ack``
   rises for no other access while the core is in reset.
 - leaves an access whose ``reg_ack`` is already high complete. ``reg_ack`` and
