@@ -251,3 +251,48 @@ The kit's decks started at 00:36. The LU.c and LU.c1 deck held 3.2 GB on one
 core throughout, as in every earlier run, so this retry gives no verdict
 either. The run was left going when this record was written, and the end of
 the session will stop it before its time-out at 06:36.
+
+Eighth run
+----------
+
+The same command, tried again on 22 December with version 1.6d, on the base
+GDS rebuilt from the committed files at ``adc7d28`` on another replaced
+machine. Its DEF equals the release's (sha256 ``c072cdb5...``). It started at
+06:23 UTC, with phase simulations of the RTL beside it for the first hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule deck
+     - rules
+     - ended (UTC)
+     - markers
+   * - own0
+     - own deck: LU.c, LU.c1, macro_clearance
+     - 06:41
+     - 0, 0, 0
+   * - extra2, extra1
+     - LU.d, LU.a (latch-up)
+     - 07:24, 07:25
+     - 0, 0
+   * - extra5, extra3
+     - metal rules, LU.d1
+     - 07:40, 07:43
+     - 0, 0
+   * - wells, front, back
+     - the main rules' decks
+     - 07:50, 07:57, 08:03
+     - 0, 0, 0
+   * - extra0
+     - front-end and fill rules
+     - 10:36, after 3 h 36 min
+     - 0
+   * - extra4
+     - LU.c, LU.c1 (latch-up)
+     - not ended at 11:20, after 4 h 20 min
+     - not known
+
+The kit's decks started at 07:00. The LU.c and LU.c1 deck held 3.2 GB on one
+core throughout, as in every earlier run, so this retry gives no verdict
+either. Its time-out falls at 13:00, after the results of this session had to
+be committed, so the run was left going when this record was written.
