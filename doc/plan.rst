@@ -805,6 +805,19 @@ Known weaknesses of the testbench:
   late resolution everywhere, the bench's own ``core_reset`` stimulus check
   fails, because it times a reset from the previous access's latency, so
   the late window covers the core resets only.
+- Neither the ``core_reset`` nor the ``register_reset`` run of the sign-off
+  bench places a register reset just after the end of a core reset that met
+  an access. ``make bench-reg-reset`` runs ``verif/reg_reset_tb.sv``, a bench
+  of the block's ports, for it at each rated ``clk_core`` period. In each of
+  48 trials a write is taken while the core enters reset, ``rst_core_n``
+  rises 0.3 to 1.5 ns after a ``clk_reg`` edge, ``rst_reg_n`` falls 0.4 to
+  2.0 ns after the end of the core reset and abandons the write, and the next
+  write is raised in the first cycle after the register reset ends. Both
+  registers are then read back through the port. The bench fails unless both
+  writes land in every trial and at least one trial showed the second request
+  first at the edge where the link raises the abandoned write again. Its
+  selftest runs it on a copy of ``reg_port`` whose take does not wait for the
+  access that the link still has to raise, and that copy must fail it.
 - A core reset can make the withdrawn access a second time, as above, before
   the link makes it again. The testbench sees only the register's value, so
   it cannot tell an access made twice from one made once. The interface

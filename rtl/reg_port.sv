@@ -101,10 +101,13 @@ module reg_port (
     .rst_out_n ()
   );
 
-  // Take a request only when the link has finished the last one. The port
-  // closes a cycle before its own reset, so that reg_ack and reg_rdata never
-  // change at the edge where that reset clears them.
-  assign take = (port_state == PORT_IDLE) && reg_req && (link_state == LINK_IDLE) && core_run && port_open;
+  // Take a request only when the link has finished the last one and holds no
+  // access that it still has to raise again after a core reset, since the
+  // request register would take the new address and data over that access's.
+  // The port closes a cycle before its own reset, so that reg_ack and
+  // reg_rdata never change at the edge where that reset clears them.
+  assign take = (port_state == PORT_IDLE) && reg_req && (link_state == LINK_IDLE) && !request_pending &&
+                core_run && port_open;
 
   assign grant = (link_state == LINK_CHECK) && (ack_tag == request_tag) && core_run && port_open;
 

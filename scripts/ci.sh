@@ -45,6 +45,8 @@ step bench-bypass make bench-bypass
 step bench-bypass-selftest make bench-bypass-selftest
 step bench-link make bench-link
 step bench-link-selftest make bench-link-selftest
+step bench-reg-reset make bench-reg-reset
+step bench-reg-reset-selftest make bench-reg-reset-selftest
 step trace-compare make trace-compare
 step trace-compare-selftest make trace-compare-selftest
 step flow make ci-flow

@@ -83,3 +83,51 @@ bench-link-selftest:
 	  if [ $$ok -eq 1 ] || ! grep -q "link monitor:" $$log; then \
 	    echo "selftest: the access check passed the copy without the tag comparison (exit $$status)"; exit 1; fi
 	@echo "selftest: the access check failed on the copy without the tag comparison, as it must"
+
+# A write that a core reset met and a register reset then abandoned, against
+# the next request (verif/reg_reset_tb.sv), at each rated clk_core period.
+# Each run must pass and must reach the case at least REGRESET_MIN_EDGES
+# times: the second request first seen at the edge where the block raises
+# the abandoned write again.
+REGRESET_DIR := build/regreset
+REGRESET_PERIODS ?= 11.561 11.111 9.524
+REGRESET_TRIALS ?= 48
+REGRESET_MIN_EDGES ?= 1
+
+# Write the file list $(1) with the RTL files $(2) and the bench
+define regreset_list
+	@mkdir -p $(dir $(1))
+	@printf -- '-v %s\n' $(BYPASS_CELL_MODELS) > $(1)
+	@printf '%s\n' $(2) $(BYPASS_SRAM_MODELS) verif/reg_reset_tb.sv >> $(1)
+endef
+
+# Run the bench on the file list $(1) into the folder $(2) at each period,
+# and set the shell variable failed when a run did not pass
+REGRESET_RUN = failed=0; for period in $(REGRESET_PERIODS); do \
+	  log=$(2)/period_$$period.log; \
+	  $(call SIM_RUN,$(1),reg_reset_tb,1,+period_ns=$$period +trials=$(REGRESET_TRIALS) +min_edges=$(REGRESET_MIN_EDGES)) \
+	    > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^REGRESET PASS' $$log; then \
+	    grep '^regreset:' $$log; \
+	  else \
+	    echo "regreset: clk_core $$period ns FAILED (exit $$status, $$(grep -m1 -oE '^REGRESET (PASS|FAIL)' $$log || echo no verdict)), log $$log"; \
+	    grep '^regreset:' $$log; grep -m3 'FAIL ' $$log; failed=1; \
+	  fi; \
+	done
+
+.PHONY: bench-reg-reset bench-reg-reset-selftest
+
+bench-reg-reset:
+	$(call regreset_list,$(REGRESET_DIR)/bench.f,$(RTL_FILES))
+	@$(call REGRESET_RUN,$(REGRESET_DIR)/bench.f,$(REGRESET_DIR)); test $$failed -eq 0
+
+# The bench must fail on a copy of reg_port.sv whose take does not wait for
+# the access that the link still has to raise again after a core reset
+bench-reg-reset-selftest:
+	@mkdir -p $(REGRESET_DIR)/selftest
+	@sed 's/ && !request_pending &&/ \&\&/' rtl/reg_port.sv > $(REGRESET_DIR)/selftest/reg_port.sv
+	@! cmp -s rtl/reg_port.sv $(REGRESET_DIR)/selftest/reg_port.sv || { echo "selftest: reg_port.sv was not changed"; exit 1; }
+	$(call regreset_list,$(REGRESET_DIR)/selftest/bench.f,$(patsubst rtl/reg_port.sv,$(REGRESET_DIR)/selftest/reg_port.sv,$(RTL_FILES)))
+	@$(call REGRESET_RUN,$(REGRESET_DIR)/selftest/bench.f,$(REGRESET_DIR)/selftest); \
+	  if [ $$failed -eq 0 ]; then echo "selftest: the bench passed the copy whose take does not wait for the pending access"; exit 1; fi
+	@echo "selftest: the register-reset bench failed on the copy whose take does not wait for the pending access, as it must"
