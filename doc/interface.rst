@@ -246,10 +246,10 @@ The core side is busy, and the block takes no request:
   eleventh, depending on the clock phases. When a core reset met that
   access, count from the edge at which the block raised it again after the
   reset. A request that waits for this and that a second register reset
-  abandons is made if the second ``clk_reg`` edge after ``rst_reg_n`` falls
-  is the later of the two edges or comes after it. It is never made if that
-  edge comes before the earlier one, and it may or may not be made if it is
-  the earlier one.
+  abandons is made if ``reg_req`` is still high at the later of the two
+  edges. It is never made if ``reg_req`` is low from the earlier one on, and
+  it may or may not be made if the earlier one is the last edge that sees it
+  high.
 
 Once ``reg_ack`` has risen, the access is complete. ``reg_ack`` and
 ``reg_rdata`` then hold until ``reg_req`` falls, even through a core
