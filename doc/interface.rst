@@ -611,9 +611,15 @@ A register-domain reset (``rst_reg_n`` low):
   block then takes the next request once the core side has finished the
   abandoned access. A request that you raise in the first cycle after the
   reset ends is taken by the fourteenth edge after ``rst_reg_n`` rises, and
-  ``reg_ack`` rises for it by the twenty-first. Keep ``reg_req`` low from the
-  fall of ``rst_reg_n`` to the end of the reset, because ``reg_ack`` can still
-  rise for the abandoned access in the first two cycles.
+  ``reg_ack`` rises for it by the twenty-first, unless a core reset met the
+  abandoned access. The request then waits as the busy list of Register
+  port counts from the edge at which the block raised that access again: it
+  is taken by the later of two edges, the fourteenth after ``rst_reg_n``
+  rises and the twelfth after the one that raised the access again (the
+  eleventh at 105 MHz), and ``reg_ack`` rises for it at most 7 edges after
+  it is taken. Keep ``reg_req`` low from the fall of ``rst_reg_n`` to the
+  end of the reset, because ``reg_ack`` can still rise for the abandoned
+  access in the first two cycles.
 
 Scan and test
 -------------
