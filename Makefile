@@ -234,7 +234,7 @@ $(STAMP)/eco_equiv.$(ECO_EQ_KEY): $(STAMP)/eco.$(ECO_KEY) $(STAMP)/synth.$(SYNTH
 # the equivalence proof; the revision's layout is the last round's.
 R105_PERIOD := 9.524
 R105_DIR := build/eco/r105
-R105_ROUNDS := 1 2
+R105_ROUNDS := 1
 R105_LAST := $(lastword $(R105_ROUNDS))
 R105_ROUND_FILES := flow/eco_round.tcl flow/settings.tcl flow/setup.tcl flow/clocks.tcl tools/tools.mk
 R105_KEY_0 := $(GDS_KEY)
