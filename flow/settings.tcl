@@ -96,8 +96,11 @@ set antenna_margin 30
 # the compositor read up to 1.9 times the router's own extraction (3.66 ns
 # against 2.51 on a 3.6 mm wire with one buffer), and a return wire read
 # 340 fF against 300 at a capacitance margin of 25%. Long wires are therefore
-# cut at 2 mm, and the margins are 30% for slew and 40% for capacitance.
-set slew_margin 30
+# cut at 2 mm, and the margins are 40% for slew and 40% for capacitance. With
+# a slew margin of 30%, sign-off read 0.598 ns against the accumulator
+# SRAMs' limit of 0.595 ns on a 950 um address wire from one buf_4 to two
+# SRAMs, which the router's own extraction read at 0.50 ns.
+set slew_margin 40
 set cap_margin 40
 set max_wire_length 2000
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
