@@ -334,7 +334,7 @@ eco-r105-round-selftest: $(STAMP)/r105_round_1.$(R105_KEY_1)
 
 # Setup paths of the base's routed database at the 105 MHz period, on the
 # flow's extraction and on sign-off's, for the derivation in the plan's
-# section "Late change"
+# section "105 MHz revision"
 eco-r105-paths: $(STAMP)/gds.$(GDS_KEY)
 	@test -f $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || { echo "paths: no sign-off run of the base at $(SIGNOFF_OUT)"; exit 1; }
 	@rm -rf $(R105_DIR)/paths

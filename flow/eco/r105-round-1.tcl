@@ -2,11 +2,10 @@
 #
 # Starts from the base revision's routed database. Its fixes come from the
 # paths that the base layout reads at 9.524 ns, derived in the plan's
-# section "Late change": the failing paths are 26 to 42 cells deep, with
-# 0.4 to 5.6 % of their delay in wires, and run through cells of the
-# smallest drive, so sizing is the cure, with buffers and clones where a
-# driver has many loads. No path has a long wire to buffer or a cell to
-# move onto it.
+# section "105 MHz revision": on sign-off's extraction one reset recovery
+# end fails, at the far end of the core reset's tree of small drivers, with
+# 15 % of its delay in wires, so sizing is the cure, with buffers and clones
+# where a driver has many loads. No path has a cell to move onto it.
 #
 # Keys of a round (flow/eco_round.tcl reads them):
 #   eco_period        clk_core period in ns
