@@ -193,8 +193,8 @@ run that covers it.
      - An enable may come from an input port within the input link's
        budget (6.4 ns at 90 MHz, less the gate's early clock).
      - sign-off ``slack`` (clock gate enables group, ``make worst-paths``)
-       at each revision's period, down to +1.618 ns at 105 MHz in
-       ``release-1.2``
+       at each revision's period, down to +1.483 ns at 105 MHz in
+       ``release-1.3``
    * - G-5
      - The census counts a unit gate's registers as gated even where they
        keep a hold multiplexer, so a unit can score 100% while held
@@ -221,5 +221,5 @@ run that covers it.
      - The RTL is frozen again for release 1.1 at the commit that completes
        the gates, both revisions are rebuilt from it, and the raised
        revision is reached by new ECO rounds with a new frozen start.
-     - release runs ``release-1.1`` and ``release-1.2``; the 105 MHz
-       revision's ECO rounds start from the same frozen layout
+     - release runs ``release-1.1``, ``release-1.2`` and ``release-1.3``;
+       the 105 MHz revision's ECO rounds start from the same frozen layout

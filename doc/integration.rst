@@ -65,12 +65,12 @@ comment with the command that wrote the file. Do not edit the files, but write
 them again with ``make handoff``. Because the revisions have the same pins, a
 ``diff`` of their files shows that first line alone.
 
-The pin order of releases 1.1 and 1.2 is that of release 1.0. Release 1.0's
+The pin order of releases 1.1 to 1.3 is that of release 1.0. Release 1.0's
 pin order files and its die, macros and pins as a DEF stand in
 ``reference/release-1.0``, the floorplan places every signal pin from that
 DEF, and ``make handoff`` fails when any revision's pin order differs from
 release 1.0's in any column. The chip therefore needs no change of wiring to
-take release 1.2 or its 105 MHz revision.
+take release 1.3 or its 105 MHz revision.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ the base revision under ``build/handoff/base``, the raised revision under
 The three revisions have the same pins, outline, macros and clock tree. The
 base and raised revisions also have the same netlist, so their views differ
 only in the period that their constraints and timing views are written at.
-The 105 MHz revision's netlist differs from theirs in the drive of 29 cells
+The 105 MHz revision's netlist differs from theirs in the drive of 2 cells
 that its timing ECO resized, and is proved equal to the RTL.
 
 .. list-table::
@@ -150,7 +150,7 @@ written from a copy of the constraints without ``set_driving_cell``, because
 the driving cell's delay would be counted into every input arc, while the
 chip drives the pins with its own cells and times those itself.
 
-.. list-table:: Figures of each revision at hand-off (run ``release-1.2``)
+.. list-table:: Figures of each revision at hand-off (run ``release-1.3``)
    :header-rows: 1
    :widths: 31 23 23 23
 
@@ -163,19 +163,19 @@ chip drives the pins with its own cells and times those itself.
      - 11.111 ns
      - 9.524 ns
    * - workload power (sign-off, typical corner)
-     - 23.8 mW (39.1 mW at release 1.0)
-     - 24.8 mW (40.7 mW at release 1.0)
-     - 28.9 mW
+     - 24.3 mW (39.1 mW at release 1.0)
+     - 25.2 mW (40.7 mW at release 1.0)
+     - 29.4 mW
    * - static IR drop, worst rail (limit 1.5% for the block)
-     - 0.049% (0.58 mV)
-     - 0.051% (0.61 mV)
-     - 0.059% (0.71 mV)
+     - 0.060% (0.72 mV)
+     - 0.062% (0.74 mV)
+     - 0.072% (0.87 mV)
    * - ``clk_core`` insertion delay at the port registers, slow / typical / fast
-     - 3.129 / 2.009 / 1.381 ns (port skew 0.104 ns slow)
+     - 3.169 / 2.034 / 1.398 ns (port skew 0.212 ns slow)
      - same
      - same
    * - ``clk_reg`` insertion delay at the port registers, slow / typical / fast
-     - 0.805 / 0.516 / 0.345 ns (port skew 0.025 ns slow)
+     - 0.755 / 0.483 / 0.323 ns (port skew 0.023 ns slow)
      - same
      - same
 
@@ -186,11 +186,14 @@ arrival in the chip's clock tree. The port skew, the largest distance of a
 port register's arrival from that mean, is given in brackets. Release 1.1
 changed both figures, because clock gates now stand in front of many port
 registers: ``clk_core`` moved from 3.098 / 1.972 / 1.347 ns and ``clk_reg``
-from 0.442 / 0.283 / 0.189 ns at release 1.0. Rebalance the neighbours' port
-registers to the new arrivals before you take release 1.1.
+from 0.442 / 0.283 / 0.189 ns at release 1.0. Release 1.3 was laid out
+again and changed them once more: ``clk_core`` moved from 3.129 / 2.009 /
+1.381 ns and ``clk_reg`` from 0.805 / 0.516 / 0.345 ns at release 1.2.
+Rebalance the neighbours' port registers to the new arrivals before you take
+release 1.3.
 
 The 105 MHz revision's timing ECO changed no clock-tree cell, so its clock
-arrives at the port registers exactly as in the other two. The scan chains
+arrives at the port registers as in the other two, within 0.1 ps. The scan chains
 are the same in all three revisions, with the lengths that the Azores-MV
 design plan gives in section Scan. Chains 0 to 7 run on
 ``clk_core`` from ``scan_in[k]`` to ``scan_out[k]``, and chain 8 runs on
@@ -356,10 +359,10 @@ on each net.
 The specification's limit of 3% static drop on each rail is shared between the
 levels, because their drops add. The block takes 1.5% (18 mV) from the feed
 points to any cell or macro pin, and the chip's grid takes the other 1.5% from
-its pads to the feed points. In the release run ``release-1.2`` the block's
-own drop on the worst rail measured 0.049% (0.58 mV) at the base revision's
-23.8 mW, 0.051% (0.61 mV) at the raised revision's 24.8 mW and 0.059%
-(0.71 mV) at the 105 MHz revision's 28.9 mW, with the sign-off command fed at
+its pads to the feed points. In the release run ``release-1.3`` the block's
+own drop on the worst rail measured 0.060% (0.72 mV) at the base revision's
+24.3 mW, 0.062% (0.74 mV) at the raised revision's 25.2 mW and 0.072%
+(0.87 mV) at the 105 MHz revision's 29.4 mW, with the sign-off command fed at
 the points below.
 
 The feed points are listed in ``signoff/azores_mv.feeds.toml``, which

@@ -476,9 +476,10 @@ Clock gating results
 
 The gated RTL has 137 gates, 44 of them below a unit gate. The table gives
 each unit's figures as ``make cell-census`` counted them on the routed layout
-of release 1.1. The share is that of the registers able to hold that a gate
-clocks. The last column counts registers behind a gate that still keep a
-multiplexer of their own.
+of release 1.3 (run ``release-1.3``), and the last column as it counted them
+on release 1.1's. The share is that of the registers able to hold that a
+gate clocks. The last column counts registers behind a gate that still keep
+a multiplexer of their own.
 
 .. list-table::
    :header-rows: 1
@@ -536,8 +537,8 @@ multiplexer of their own.
      - 166
      - 4
      - 136
-     - 10
-     - 93.2%
+     - 12
+     - 91.9%
      - 0
    * - ``u_reg_bank_west``
      - 916
@@ -564,7 +565,7 @@ multiplexer of their own.
      - 8,345
      - 137
      - 7,953
-     - 77
+     - 79
      - 99.0%
      - 1,084
 
@@ -998,28 +999,28 @@ are fixed in size and place before timing is repaired with a hold margin of
 output whose first load lies over 100 um from the pin has that load moved in
 front of the pin.
 
-.. list-table:: Routed and extracted (run ``route-07-long-wire-slew``, release 1.1)
+.. list-table:: Routed base layout (run ``release-1.3``; latencies on sign-off's extraction, the SRAM advance and hold cells from the flow)
    :header-rows: 1
 
    * - figure
      - slow (1.08 V, 125 C)
      - fast (1.32 V, -40 C)
    * - ``clk_core`` register latency
-     - 2.77 to 3.18 ns
-     - 1.23 to 1.39 ns
+     - 2.89 to 3.32 ns
+     - 1.29 to 1.47 ns
    * - SRAM clock advance
-     - 0.948 to 0.990 ns
-     - 0.412 to 0.437 ns
+     - 0.940 to 0.992 ns
+     - 0.405 to 0.447 ns
    * - ``clk_reg`` register latency, mean
-     - 0.77 ns
-     - 0.34 ns
+     - 0.76 ns
+     - 0.32 ns
    * - hold cells on SRAM input pins
-     - 192 on 116 pins after the tree, 930 on 657 pins after global route
+     - 132 on 105 pins after the tree, 835 on 628 pins after global route
      -
 
 The gates widen the spread of ``clk_core`` latencies from 0.23 ns in release
-1.0 to 0.42 ns, and the gates of ``reg_port`` lengthen the ``clk_reg`` tree
-from 0.43 to 0.77 ns at the slow corner.
+1.0 to 0.43 ns, and the gates of ``reg_port`` lengthen the ``clk_reg`` tree
+from 0.43 to 0.76 ns at the slow corner.
 
 The kit has fast SRAM views at -55 C only, so those stand in at the fast
 corner of -40 C.
@@ -1171,9 +1172,9 @@ and the die must be equal. ``make check-frozen-floorplan-selftest`` shows it
 failing on a layout with one bank moved by a single site.
 
 Every flow stage reports slack at both periods, so the base layout is built
-with the raised period in view. On the current layout the ECO found setup
-+1.685 ns and hold +0.136 ns at 11.111 ns and changed no cell (run
-``eco-01-raised-revision``).
+with the raised period in view. On the layout built at commit ``8c0c4e8``
+the ECO found setup +1.764 ns and hold +0.124 ns at 11.111 ns on the flow's
+extraction and changed no cell (run ``release-1.3``).
 
 105 MHz revision
 ----------------
@@ -1192,52 +1193,53 @@ Paths at 9.524 ns
 ``make eco-r105-paths`` times the base's routed database at 9.524 ns at the
 slow corner, once on the flow's extraction and once on the extraction of the
 base's sign-off run, and lists every end under 0.3 ns with its logic depth,
-cell and wire delay and worst fanout. Only register-to-register paths of
-``clk_core`` fail, all inside one unit:
+cell and wire delay and worst fanout. On sign-off's extraction of the
+layout built at commit ``8c0c4e8``, one end fails:
 
 .. list-table::
    :header-rows: 1
 
    * - unit and path
-     - failing ends (sign-off extraction)
+     - ends under 0.3 ns (sign-off extraction)
      - worst slack
      - depth
      - wire share
-   * - ``u_hfilter``, ``stage1_chroma_phase`` into ``chroma_product``
-     - 4
-     - -0.380 ns
-     - 35 to 40 cells
+   * - ``u_core_reset.sync_stage2`` into the asynchronous reset of
+       ``u_line_input.head_valid`` (recovery)
+     - 1
+     - -0.389 ns
+     - 9 cells
+     - 15.1%
+   * - ``u_hfilter``, the stage-1 phase into ``luma_product`` and
+       ``chroma_product``
+     - 3
+     - +0.169 ns
+     - 34 to 36 cells
      - 0.4%
-   * - ``u_reg_bank_west``, ``bus_addr`` into ``rb_rdata``
-     - 6
-     - -0.155 ns
-     - 26 cells
-     - 5.6%
-   * - ``u_line_input``, ``head_beat`` into ``held_luma_row``
-     - 12
-     - -0.140 ns
-     - 41 to 42 cells
-     - 0.4%
+   * - tile SRAM reads into ``rd_data``
+     - 64 a bank, in 7 banks
+     - +0.212 ns
+     - the macro alone
+     - none
 
-The 22 ends miss by 2.54 ns in all. Depth counts the launching register, and
-wire share is the interconnect delay over the path's data delay. Next come the tile SRAM
-reads into ``rd_data`` (+0.253 ns, 64 ends a bank), the scan input
-``scan_in[2]`` into ``u_hfilter`` (+0.254 ns, whose budget shrinks with the
-period) and the accumulator read-modify-write. The flow's extraction reads
-the same database 0.09 to 0.5 ns faster on these paths (worst -0.288 ns,
-two failing ends), because sign-off's slow corner takes the wire
-capacitance 1.12 times, and every cell on them has the smallest drive: all
-40 cells of the worst ``u_hfilter`` path, 39 of 42 in ``u_line_input`` and
-23 of 26 in ``u_reg_bank_west``.
+Depth counts the cells after the launching register or macro, and wire
+share is the interconnect delay over the path's data delay. The failing end
+lies at the far end of the core reset's tree, in the west zone: the
+synchronizer's last flop, of the smallest drive, drives an OR gate and a
+chain of eight buffers of drive 1 to 4. The flow's extraction reads that end over +0.3 ns, so it is not in
+its list. A run of the same script with a bound of 1.5 ns, outside the make
+target, read it at +0.413 ns, 0.80 ns better than sign-off: the tree's wires
+at 0.73 ns where sign-off reads 1.21 ns, and its cells 0.31 ns faster. Sign-off's slow corner takes the wire
+capacitance 1.12 times and reads the coupling of long wires higher than the
+router does. The flow's worst end at 9.524 ns is a tile SRAM read at
++0.177 ns.
 
-Each class therefore needs sizing. No path has a long wire to buffer (the
-longest wire share is 5.6%), no driver on them has more than 8 loads to
-clone for, and no cell lies off its path far enough to be worth a move. The
-``u_hfilter`` product and the ``u_line_input`` row computation are deep
-enough that only an RTL change, a further pipeline stage, would cut their
-depth. At 9.524 ns sizing closes them, so no such change is made. The SRAM
-reads have no logic to size: only the frozen clock tree could move them,
-and they leave +0.25 ns, which sets a wall near 108 MHz.
+The reset tree therefore needs its drivers sized. No end has logic that a
+move would shorten. The ``u_hfilter`` products, all of cells of the
+smallest drive, pass; only a further pipeline stage in the RTL would cut
+their depth. The SRAM reads have no logic to size: only the frozen clock
+tree could move them, and they leave +0.21 ns, which sets a wall near
+107 MHz.
 
 ECO rounds
 ~~~~~~~~~~
@@ -1274,17 +1276,18 @@ is the last round's, and its sign-off configuration,
 ``signoff/azores_mv_r105.toml``, has goals of 9.524 ns and at most 4% of the
 placed cells changed.
 
-The first attempt at round 1 read the flow's extraction and aimed at
-+0.20 ns. It resized 23 cells, and sign-off read 6 ``rb_rdata`` ends of
-``u_reg_bank_west`` at -0.154 ns, which the flow's extraction had put over
-+0.3 ns. The rounds have read sign-off's extraction since, with an aim of
-+0.10 ns. The records ``eco-r105-rounds`` and ``eco-r105-01-flow-extraction``
-give the figures of each round.
+The rounds read sign-off's extraction, with an aim of +0.10 ns, because a
+round 1 that read the flow's extraction and aimed at +0.20 ns was failed by
+sign-off on release 1.2's layout (record ``eco-r105-01-flow-extraction``).
 
-Two rounds close the revision. Round 1 resized 26 cells, 9 of which moved
-within their rows, and sign-off read it at +0.069 ns, 37 ps under the
-round's estimate on the rerouted ``rb_rdata`` nets. Round 2 resized 3 more
-cells on those paths and reached +0.104 ns. In all, 29 cells were resized
-and 10 moved, 0.105% of the 37,309 placed cells against the 4% goal, with no
-cell added or removed and no hold repair. Hold, slew, capacitance and fanout
-pass as in the base, and the clock tree, pins and outline are unchanged.
+One round closes the revision. Round 1 resized 2 cells on the reset path,
+the synchronizer flop ``u_core_reset.sync_stage2`` to ``sg13g2_sdfrbpq_2``
+and the repair buffer ``load_slew42057`` to ``sg13g2_buf_4``, moved none and
+rerouted 8 nets. It read +0.149 ns before detailed routing, and sign-off
+read the routed result at +0.170 ns, in the ``--record`` run of commit
+``72a8d4a`` and in the release run ``release-1.3``. That is 2 of the 37,180
+placed cells, 0.005% against the 4% goal, with no cell added or removed and
+no hold repair. Hold, slew, capacitance and fanout pass as in the base, and
+the clock tree, pins and outline are unchanged. The settings of a second
+round, ``flow/eco/r105-round-2.tcl``, served release 1.2's layout, and are
+outside the build since round 2 found nothing to change on this one.

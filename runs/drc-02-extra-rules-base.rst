@@ -296,3 +296,14 @@ The kit's decks started at 07:00. The LU.c and LU.c1 deck held 3.2 GB on one
 core throughout, as in every earlier run, so this retry gives no verdict
 either. Its time-out falls at 13:00, after the results of this session had to
 be committed, so the run was left going when this record was written.
+
+Ninth run
+---------
+
+The same command on release 1.3's base GDS (sha256 ``a0ac093a...``), from
+the clone of the ``release-1.3`` run, started at 18:13 UTC on 22 December
+with version 1.6d. The layout is new: the block was laid out again after the
+register port's take was mended. The own deck (own0) ended at 18:20, and the
+kit's decks started at 18:29. No kit deck had ended when this record was
+written, so this run gives no verdict yet; its time-outs of six hours fall
+after the end of the session, which will stop it.
