@@ -303,7 +303,43 @@ Ninth run
 The same command on release 1.3's base GDS (sha256 ``a0ac093a...``), from
 the clone of the ``release-1.3`` run, started at 18:13 UTC on 22 December
 with version 1.6d. The layout is new: the block was laid out again after the
-register port's take was mended. The own deck (own0) ended at 18:20, and the
-kit's decks started at 18:29. No kit deck had ended when this record was
-written, so this run gives no verdict yet; its time-outs of six hours fall
-after the end of the session, which will stop it.
+register port's take was mended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule deck
+     - rules
+     - ended (UTC)
+     - markers
+   * - own0
+     - own deck: LU.c, LU.c1, macro_clearance
+     - 18:20
+     - 0, 0, 0
+   * - extra2, extra1
+     - LU.d, LU.a (latch-up)
+     - 18:39, 18:41
+     - 0, 0
+   * - extra3, extra5
+     - LU.d1, metal rules
+     - 18:49, 18:49
+     - 0, 0
+   * - wells, front, back
+     - the main rules' decks
+     - 18:54, 18:56, 19:00
+     - 0, 0, 0
+   * - extra0
+     - front-end and fill rules
+     - not ended at 19:10, after 41 min
+     - not known
+   * - extra4
+     - LU.c, LU.c1 (latch-up)
+     - not ended at 19:10, after 41 min
+     - not known
+
+The kit's decks started at 18:29. At 19:10 the extra0 deck held 4.5 GB and
+the LU.c and LU.c1 deck 3.2 GB, each on one core, as in the earlier runs.
+Their time-outs of six hours fall after the end of the session, which will
+stop them, so this run gives no verdict on those two decks. The marker
+counts are the items of each deck's report database in the run's ``drc``
+folder.
