@@ -240,7 +240,9 @@ The core side is busy, and the block takes no request:
   fourteenth edge, and ``reg_ack`` rises by the twenty-second. One late
   resolution can add four cycles here, because it can keep the link flushing
   until the acknowledge of an access that the core makes a second time
-  arrives, and the flush then starts again.
+  arrives, and the flush then starts again. These counts do not hold for a
+  request that also waits for an access that a register reset abandoned,
+  which the next entry covers.
 - before the eleventh or the twelfth edge after the one that took an access
   that a register reset abandoned, or at 105 MHz before the tenth or the
   eleventh, depending on the clock phases. When a core reset met that
