@@ -343,3 +343,51 @@ Their time-outs of six hours fall after the end of the session, which will
 stop them, so this run gives no verdict on those two decks. The marker
 counts are the items of each deck's report database in the run's ``drc``
 folder.
+
+Tenth run
+---------
+
+The same command, tried again on 28 December with version 1.6d, on the base
+GDS rebuilt from the committed files at ``c685b5c`` (which changes only a
+document against release 1.3) on another replaced machine. Its DEF equals
+release 1.3's (sha256 ``3eb98447...``); its GDS is ``5f2f702d...``. It
+started at 15:31 UTC with nothing else heavy on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule deck
+     - rules
+     - ended (UTC)
+     - markers
+   * - own0
+     - own deck: LU.c, LU.c1, macro_clearance
+     - 15:46
+     - 0, 0, 0
+   * - extra1, extra2
+     - LU.a, LU.d (latch-up)
+     - 16:27, 16:28
+     - 0, 0
+   * - extra5, extra3
+     - metal rules, LU.d1
+     - 16:51, 16:55
+     - 0, 0
+   * - wells, front, back
+     - the main rules' decks
+     - 17:03, 17:12, 17:17
+     - 0, 0, 0
+   * - extra0
+     - front-end and fill rules
+     - 19:36, after 3 h 33 min
+     - 0
+   * - extra4
+     - LU.c, LU.c1 (latch-up)
+     - not ended at 19:40, after 3 h 37 min
+     - not known
+
+The kit's decks started at 16:03. So on release 1.3's base layout 8 of the 9
+rule decks have ended with no marker. The LU.c and LU.c1 deck held 3.2 GB on
+one core throughout, as in every earlier run, so this retry gives no verdict
+on it either. Its time-out of six hours falls at 22:03, after the results of
+this session had to be committed, so the run was left going when this record
+was written.

@@ -188,4 +188,6 @@ The kit's extra rules were started on this run's base GDS (sha256
 ``a0ac093a...``) at 18:13 UTC with ``signoff/azores_mv_drc.toml``. By 19:00
 the own deck and 7 of the 9 kit decks had ended with no marker; the
 front-end and fill deck and the LU.c and LU.c1 deck had not ended at 19:10.
-The record ``drc-02-extra-rules-base``, ninth run, gives each deck.
+The record ``drc-02-extra-rules-base``, ninth run, gives each deck. Its tenth
+run, on the same layout rebuilt at ``c685b5c``, ended the front-end and fill
+deck with no marker; the LU.c and LU.c1 deck had not ended after 3 h 37 min.

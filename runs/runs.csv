@@ -37,7 +37,7 @@ eco-r105-rounds,eco,7879.68x1825.74,9.524,0.104,0.00,0.117,-,-,0,0,843955,52.4,"
 release-1.2-first-pass,signoff,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,0,843888,52.4,"make -j2 signoff SIGNOFF_OPTIONS=--release from a fresh clone of f467c9a: base and raised SIGNOFF PASS, own checks pass; the 105 MHz whole run killed for memory beside two extra-rules DRC runs"
 release-1.2,signoff,7879.68x1825.74,9.524,0.104,0.00,0.117,1.160,0.00,0,0,843955,52.4,"the 105 MHz whole run made again in the same clone: SIGNOFF PASS at all three levels with the release bars; 105 MHz setup +0.104 ns, 28.87 mW"
 drc-01-extra-rules-r105,drc,7879.68x1825.74,9.524,0.104,0.00,0.117,-,-,0,not ended,843955,52.4,"the kit's extra rules on the 105 MHz hand-off GDS: first run 7 of 9 decks with 0 markers; second run alone, time-outs doubled: 8 of 9 decks with 0 markers, the LU.c and LU.c1 deck not ended after 5 h 18 min; third run: 7 of 9 decks with 0 markers by 11:23, stopped by the end of its session with the extra0 and LU.c/LU.c1 decks still running; tried again with the sign-off command 1.6d on the GDS rebuilt from the committed files: 8 of 9 decks with 0 markers, the LU.c/LU.c1 deck started first and not ended after 4 h 09 min"
-drc-02-extra-rules-base,drc,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,not ended,843888,52.4,"the kit's extra rules on the base hand-off GDS: three runs stopped or not ended; fourth run alone, time-outs doubled: 8 of 9 decks with 0 markers, the LU.c and LU.c1 deck not ended after 5 h 18 min; fifth run: 7 of 9 decks with 0 markers by 11:24, stopped by the end of its session with the extra0 and LU.c/LU.c1 decks still running; tried again with the sign-off command 1.6d on the GDS rebuilt from the committed files: 8 of 9 decks with 0 markers, the LU.c/LU.c1 deck started first and not ended after 4 h 09 min; seventh run, again with 1.6d on the GDS rebuilt at 19f524f: 8 of 9 decks with 0 markers, the LU.c/LU.c1 deck not ended after 3 h 32 min; eighth run, with 1.6d on the GDS rebuilt at adc7d28: 8 of 9 decks with 0 markers, the LU.c/LU.c1 deck not ended after 4 h 20 min; ninth run, on release 1.3's base GDS: 7 of 9 decks and the own deck with 0 markers by 19:00, the extra0 and LU.c/LU.c1 decks not ended after 41 min when recorded"
+drc-02-extra-rules-base,drc,7879.68x1825.74,11.561,1.430,0.00,0.117,1.160,0.00,0,not ended,843888,52.4,"the kit's extra rules on the base hand-off GDS: three runs stopped or not ended; fourth run alone, time-outs doubled: 8 of 9 decks with 0 markers, the LU.c and LU.c1 deck not ended after 5 h 18 min; fifth run: 7 of 9 decks with 0 markers by 11:24, stopped by the end of its session with the extra0 and LU.c/LU.c1 decks still running; tried again with the sign-off command 1.6d on the GDS rebuilt from the committed files: 8 of 9 decks with 0 markers, the LU.c/LU.c1 deck started first and not ended after 4 h 09 min; seventh run, again with 1.6d on the GDS rebuilt at 19f524f: 8 of 9 decks with 0 markers, the LU.c/LU.c1 deck not ended after 3 h 32 min; eighth run, with 1.6d on the GDS rebuilt at adc7d28: 8 of 9 decks with 0 markers, the LU.c/LU.c1 deck not ended after 4 h 20 min; ninth run, on release 1.3's base GDS: 7 of 9 decks and the own deck with 0 markers by 19:00, the extra0 and LU.c/LU.c1 decks not ended after 41 min when recorded; tenth run, on the GDS rebuilt at c685b5c (release 1.3's DEF): 8 of 9 decks and the own deck with 0 markers, the extra0 deck after 3 h 33 min, the LU.c/LU.c1 deck not ended after 3 h 37 min"
 drc-03-latchup-own-deck,drc,7879.68x1825.74,9.524,0.104,0.00,0.117,-,-,0,0,843955,52.4,"the own LU.c and LU.c1 deck, standing in for the kit's deck of the two rules that never ended: 0 LU.c, 0 LU.c1 and 0 macro clearance markers on the 105 MHz and base GDS, 18 minutes a GDS, inside drc-only sign-off runs that passed; on the GDS rebuilt on a replaced machine, 0, 0 and 0 again on the base, 105 MHz and raised GDS (drc of the raised configuration passed, 3031 s)"
 signoff-04-rtl-pairing,signoff,7879.68x1825.74,11.561,-,-,-,-,-,-,-,-,-,"rtl check alone on the rebuilt layouts of the three revisions, with the line input's exemption narrowed to the 204 per-flow frame-state flops that the RTL reader names after their arrays and to frame_field: PASS on each, 260 of 29,535 compare points on random cycles"
 route-08-mended-take-slew-30,route,7879.68x1825.74,11.561,2.208,0.00,0.133,1.758,0.00,0,0,844139,52.4,"first layout of the mended register-port take, slew margin 30%: sign-off electrical failed one accumulator SRAM address pin at 0.598 ns against 0.595 ns (recorded in release-1.3); not signed off"
